@@ -1,0 +1,613 @@
+QSMP pulse sampler specification
+================================
+
+The block turns the 4 GS/s interferometer ADC stream into extracted random
+words for the key-delivery interface of the laser QRNG controller. It
+realigns the samples to the laser pulse grid, measures each pulse's amplitude
+and timing error, tracks the pulse phase, quantizes one 8-bit value a pulse,
+tests that stream and estimates its min-entropy, and hashes 320-bit raw blocks
+to 192 bits. It is implemented flat in ASAP7 as one level named ``qsmp`` at a
+1.0 GHz core clock.
+
+The ports, registers, ring protocol, resets and latencies are specified in
+the QSMP interface document. This document gives the design behind them and
+the arithmetic that the reference model follows bit for bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - qsmp_clkgen
+     - clk_core
+     - clock divider gates, ring clock mux, reset synchronizers and pipelines
+   * - qsmp_adc_in
+     - clk_core
+     - ADC port registers, offset binary to two's complement, word window
+   * - qsmp_lane (4)
+     - clk_core
+     - lane position, tap muxes, coefficient tables, products, tap sum
+   * - qsmp_coef_table
+     - clk_core
+     - wrapper of one fakeram7_64x21 coefficient table
+   * - qsmp_mf_ted
+     - clk_core
+     - matched filter y and early-late timing detector e
+   * - qsmp_loop
+     - clk_core
+     - PI loop filter and NCO, slip and early flags
+   * - qsmp_quant
+     - clk_core
+     - 8-bit quantizer and balance register
+   * - qsmp_xfer
+     - clk_core to clk_div2, clk_div4
+     - slot registers and their capture in the divided domains
+   * - qsmp_health
+     - clk_div2
+     - repetition count and adaptive proportion tests, alarms
+   * - qsmp_extract
+     - clk_div2
+     - pulse index, packing, Toeplitz hash, seed
+   * - qsmp_east
+     - clk_div2
+     - drop rule, phase delay, east output registers
+   * - qsmp_hist (with 8 qsmp_hist_bank)
+     - clk_div4
+     - ping-pong histograms, window count, clear and scan
+   * - qsmp_entropy
+     - clk_div4
+     - maximum, log2 estimate, threshold
+   * - qsmp_ring
+     - clk_ring
+     - ring node: framing, delay line, decode, status
+   * - qsmp_cfg_port (3)
+     - clk_ring to one domain
+     - request and acknowledge handshake, register bus of the domain
+
+Wrappers: ``qsmp_icg`` (ICGx1 clock gate), ``qsmp_sync`` (two flip-flop
+synchronizer), ``qsmp_reset_sync`` (two flip-flop reset synchronizer),
+``qsmp_clock_mux``, ``qsmp_coef_table`` and ``qsmp_hist_bank``. The parameter
+TAPS (3 to 6, default 4) sets the taps a lane and the tables a lane,
+ceil(TAPS/2).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - clk_core
+     - port
+     - 1.0 ns
+     - ADC port, lanes, matched filter, detector, loop, quantizer, slots
+   * - clk_div2
+     - ICG on clk_core, enabled one cycle in two
+     - 2.0 ns
+     - health tests, extractor, east output
+   * - clk_div4
+     - ICG on clk_core, enabled one cycle in four
+     - 4.0 ns
+     - histograms, min-entropy estimator
+   * - clk_ring
+     - port, through the scan clock mux
+     - 20 ns
+     - ring node, ring side of the transfers
+   * - clk_east
+     - clk_div2 forwarded to the east port
+     - 2.0 ns
+     - the receiver
+
+clk_core passes no gate, because OpenSTA passes no edge through an ICG whose
+enable is tied high. The divided clocks therefore arrive one gate later than
+clk_core, and the clock tree section describes how that difference is
+trimmed. Paths among clk_core, clk_div2 and clk_div4 are timed single-cycle at
+the nearest edge pair: 1 ns between clk_core and a divided clock and 2 ns
+between clk_div2 and clk_div4. There is no multicycle path. clk_ring is
+asynchronous to the others, and every crossing with it is a listed
+synchronizer or a qualified transfer held stable by the handshake.
+
+Divider
+~~~~~~~
+
+The divider count and the stop register are clk_core flip-flops. With
+``core_reset`` the synchronized core reset:
+
+.. code-block:: none
+
+   quiet <= core_reset ? {quiet[2:0], 1} : 0000
+   run    = !core_reset || quiet[3]
+   count <= run ? count + 1 : 00
+   en_div2 = run && count[0]
+   en_div4 = run && count == 3
+
+The enables gate the next clk_core edge through the ICG. A clk_div2 edge
+therefore comes at the core edge after which the count is 0 or 2, and a
+clk_div4 edge when it is 0. On entry to a core reset the gates stop for five
+core edges and restart from count 0 while the reset is still asserted, so
+the divided domains' synchronous resets act at their normal rates and no
+divided clock is ever faster than nominal. A reset that ends before the
+quiet register fills restarts the count from 0 as well.
+
+In shift mode scan_mode drives the test enable of both ICGs, so clk_div2 and
+clk_div4 carry clk_core, and the clock mux puts the ring domain on clk_core.
+
+Resets
+~~~~~~
+
+``qsmp_reset_sync`` is two flip-flops clocked by the domain's clock, with the
+raw reset as data, so assertion and release are both synchronous. Every other
+flip-flop has a synchronous reset, because ASAP7's scan flip-flops have no
+asynchronous one. An asynchronous assertion into synchronous resets would
+reach different flip-flops at different edges, and a request flop could then
+survive a reset that cleared its data.
+
+The clk_div2 and clk_div4 resets are ``core_reset`` passed through two
+flip-flops on their own clocks. The ring sees ``core_reset`` through a
+``qsmp_sync`` on clk_ring, and each destination domain sees the ring reset
+through a ``qsmp_sync`` on its own clock.
+
+Data path arithmetic
+--------------------
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right (rounding towards minus infinity) and clamp(v, lo, hi)
+saturates. A register "as seen at edge e" has the value written before e.
+
+ADC window
+~~~~~~~~~~
+
+Sample k of word c is x = {~d[9], d[8:0]} with d = adc_data[10k+9:10k], a
+signed 10-bit value. For word c the window holds the samples x_c[r] =
+sample 4c + r for r = -4 to 11, that is words c-1, c, c+1 and c+2. Each
+sample carries the adc_valid of its word. Words before the first word after
+a core reset are invalid, with zero data.
+
+NCO and theta
+~~~~~~~~~~~~~
+
+theta is a signed 20-bit value in units of 2^-16 sample (range -8 to 8). The
+NCO register holds theta_c after core edge E_c - 1. After a core reset it
+holds 2.0 (0x20000).
+
+.. code-block:: none
+
+   theta_(c+1) = theta_c - 4.0                          if theta_c >= 4.0
+               = clamp(theta_c + loop_sum, -h, 8 - 2^-16)  otherwise
+
+Word c is a slip when theta_c >= 4.0 and has no pulse. The wrap takes no step,
+because loop_sum already moved theta across the word edge. Below zero theta
+never wraps: it saturates at -h, so a pulse near the word edge is neither
+lost nor counted twice.
+
+We set h = 0.5 sample (0x8000). The proportional term moves theta by at most
+Kp e / 2^20 samples a pulse. With the loop gains used for tracking (Kp up to
+64) and the detector's range near lock (|e| below about 2000) that is 0.12
+sample, and the jitter of the laser against the ADC clock is well below 0.1
+sample, so theta stays above -0.25 in tracking. h = 0.5 doubles that and is
+the most the window allows for TAPS = 6.
+
+Lane position
+~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   tq   = theta_c >>> 10                        (1/64 sample)
+   p_i  = clamp(tq + o_i, -128, 383)            (o_i = LANE_OFFSETi seen at E_c)
+   ip_i = p_i >>> 6                             (-2 to 5)
+   f_i  = p_i & 63
+
+Tap k (0 to TAPS-1) of lane i reads x_c[ip_i - a + k] with a = floor((TAPS-1)/2).
+For TAPS = 6 and ip = 5 that is r = 8, the first sample of word c+2, which
+sets the window. Each tap selects among eight samples, one for each ip.
+
+Coefficients
+~~~~~~~~~~~~
+
+Table j of lane i, row f, holds 21 bits: an 11-bit inner coefficient in bits
+20:10 and a 10-bit outer coefficient in bits 9:0, both signed with 9
+fractional bits. The inner field takes the taps nearest the interpolation
+point, whose coefficients approach 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - table 0 (inner, outer)
+     - table 1 (inner, outer)
+     - table 2 (inner, outer)
+   * - 3
+     - tap 1, tap 0
+     - tap 2, unused
+     -
+   * - 4
+     - tap 1, tap 0
+     - tap 2, tap 3
+     -
+   * - 5
+     - tap 2, tap 1
+     - tap 3, tap 4
+     - unused, tap 0
+   * - 6
+     - tap 2, tap 1
+     - tap 3, tap 4
+     - tap 5, tap 0
+
+An unused field is ignored.
+
+Lane value
+~~~~~~~~~~
+
+.. code-block:: none
+
+   acc_i  = sum over k of coef_k(f_i) * x_c[ip_i - a + k]      (exact)
+   lane_i = clamp(acc_i >>> 9, -2048, 2047)                    (12 bits)
+
+When a ring access takes a table of lane i at edge E_c + 1, lane i uses the
+ip, f and coefficients that it used for word c-1, on word c's window.
+
+Pulse and detector
+~~~~~~~~~~~~~~~~~~
+
+Word c delivers a pulse when theta_c < 4.0 and every sample read by every tap
+of every lane is valid. The pulse is early when theta_c < 0.
+
+.. code-block:: none
+
+   y = sum over i of w_i * lane_i              (22 bits, w_i = MF_WEIGHTi seen at E_c + 6)
+   d = lane_3 - lane_0
+   e = (y < 0) ? -d : d                        (13 bits)
+
+e is zero when word c delivers no pulse or when any lane was held by a ring
+access.
+
+Loop filter
+~~~~~~~~~~~
+
+The detector register holds e_c after E_c + 8. Kp and Ki are unsigned 8-bit,
+step is unsigned 16-bit.
+
+.. code-block:: none
+
+   edge E_c + 9:   kp_prod <= Kp * e_c         (22 bits)
+                   ki_prod <= Ki * e_c
+   edge E_c + 10:  integ    <= clamp(integ + (ki_prod >>> 8), -2^19, 2^19 - 1)
+                   loop_sum <= step + integ + (kp_prod >>> 4)   (integ before this edge)
+   edge E_c + 11:  NCO update above, giving theta_(c+12)
+
+Kp and Ki are LOOP_GAIN as seen at E_c + 9, step is LOOP_STEP as seen at
+E_c + 10. All loop registers update at every core edge, with e = 0 in cycles
+without a pulse.
+
+Quantizer
+~~~~~~~~~
+
+.. code-block:: none
+
+   q = clamp((y >>> shift) + offset, 0, 255)   (QUANT seen at E_c + 8)
+
+The quantizer registers q at E_c + 8 and the balance register at E_c + 9,
+together with the pulse flag and the early flag. The slot register takes
+them at S = E_c + 10.
+
+Toeplitz hash
+~~~~~~~~~~~~~
+
+The 40 samples q_0 to q_39 of a block give raw[8m + b] = bit b of q_m. With
+the 511-bit seed:
+
+.. code-block:: none
+
+   out[i] = XOR over j = 0..319 of (seed[i - j + 319] AND raw[j]),   i = 0..191
+
+Word w of the block (w = 0, 1, 2) is out[64w + 63 : 64w], sent in that order.
+
+Min-entropy estimate
+~~~~~~~~~~~~~~~~~~~~
+
+For a closed window, max is the largest of the 256 bin counts, each the sum
+of the four histogram lanes. With L the position of the leading one of max
+and m the four bits below it (zero where L < 4, m = floor(16 max / 2^L) - 16):
+
+.. code-block:: none
+
+   LOG2 = [0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15]
+   H    = max(0, 16 W - (16 L + LOG2[m]))        (9 bits, 1/16 bit)
+   pass = H >= THRESHOLD                         (THRESHOLD seen at the update edge)
+
+LOG2[m] is 16 log2(1 + m/16) rounded to the nearest integer.
+
+Health tests
+~~~~~~~~~~~~
+
+Samples are taken one at a time in pulse order, with the cutoffs as seen at
+the capture edge of the sample.
+
+.. code-block:: none
+
+   repetition count:   if q == rct_value: rct_count += 1 (saturating at 255)
+                       else:              rct_value = q, rct_count = 1
+                       alarm when rct_count >= RCT_CUTOFF
+   adaptive proportion: at a window start: apt_value = q, apt_count = 1, apt_index = 1
+                       else: apt_count += (q == apt_value), apt_index += 1
+                       alarm when apt_count >= APT_CUTOFF
+                       a new window starts after apt_index reaches 512
+
+The first delivered sample after a core reset starts both tests.
+
+Tracking loop
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - cycles
+   * - detector register e_c
+     - E_c + 8
+     - 1
+   * - loop filter products and sum
+     - E_c + 9, E_c + 10
+     - 2
+   * - NCO accumulate
+     - E_c + 11
+     - 1
+   * - lane address add, theta + o_i
+     - E_c + 12
+     - 1
+   * - table read, address registered in the macro
+     - E_c + 13
+     - 1
+   * - coefficient register
+     - E_c + 14
+     - 1
+   * - tap mux and partial products
+     - E_c + 15
+     - 1
+   * - product sum
+     - E_c + 16
+     - 1
+   * - tap sum, lane register
+     - E_c + 17
+     - 1
+   * - matched filter products, then y and the sign
+     - E_c + 18, E_c + 19
+     - 2
+   * - detector register e_(c+12)
+     - E_c + 20
+     -
+   * - total
+     -
+     - 12
+
+Two cycles of the 14 allowed are kept in reserve. The window is delayed by
+the same amount as the table read: the tap muxes take word c+2 straight from
+the port register, and words c+1, c and c-1 from three word registers behind
+it.
+
+Fixed latency
+-------------
+
+The first east word can leave only on a clk_div2 edge, while a block's last
+pulse can be sampled at either core edge of a clk_div2 period. The latency is
+therefore defined at the port's resolution, as K clk_div2 cycles from the
+first clk_div2 edge after the sampling edge, and is 2K+1 or 2K+2 core cycles.
+
+This holds only if the clk_core depth from the sampling edge to the slot
+register is even. We made it 10 (port register to slot register), so that
+D2(S) = D2(E_c) + 5 clk_div2 cycles for every word. A stage added later in
+the core domain must be balanced by removing the balance register or by
+adding another register ahead of the slot.
+
+A pulse with theta_c < 0 lies in word c-1 but is processed with word c. Its
+true sampling edge is E_c - 1, and when E_c is an even core edge that edge
+belongs to the previous clk_div2 period. The east side carries one clk_div2
+register (the phase delay) for every block and bypasses it for such a block,
+so every block leaves exactly K = 10 clk_div2 cycles after D2 of its true
+sampling edge: 21 or 22 core cycles, within the 24 allowed.
+
+The clk_div2 side has capture, pack, accumulate and close, block register,
+phase delay and east register, one clk_div2 cycle each. Every stage between
+adc_data and east_data has a fixed depth, with no FIFO, stall or variable
+wait.
+
+Extractor
+---------
+
+The accumulator takes a cycle's valid samples through a rotating working copy
+of the seed that turns 8 bits a sample, so the XOR array reads fixed
+columns. Valid samples are packed first, and a lone sample goes to the first
+position. A block closes after its 40th sample. After a slip, blocks can
+close between the two positions of a cycle: block n's last sample is in
+position 0 and block n+1's first in position 1. A second 192 by 8 column set,
+wired from the seed's first columns, and a second accumulator then start the
+new block in the same cycle as the old one closes, and the working copy
+reloads as the seed turned by 8. Block boundaries follow the pulse index
+only: sample i closes a block when i mod 40 = 39.
+
+The extractor enable gates delivery, not the hashing. A block is delivered
+when the enable was seen high at the capture of each of its 40 samples and
+the entropy state allows it. The seed can be written only while the
+extractor is disabled, so a delivered block always uses one seed.
+
+Histograms and estimator
+------------------------
+
+Each histogram lane owns two banks (``qsmp_hist_bank``, wrapping
+fakeregfile_128x64, 128 rows of two 32-bit bins) in ping-pong. A sample of
+value q updates bin q, row q >> 1, half q & 1, of its lane's open bank by a
+read-modify-write: the read address is registered in the bank one clk_div4
+edge after capture, and the incremented row is written at the next edge.
+Back-to-back hits on the same bank and row take the count from the write
+stage, so every sample counts once.
+
+When a window ends the banks swap. Its last write lands two edges after the
+last sample's capture, and the scan of the closed banks starts one edge
+later. The scan reads one row a clk_div4 cycle from all four lanes, sums each
+bin over the lanes, keeps the maximum, and writes the row to zero behind the
+read, so the closed banks are empty again before they reopen. The smallest
+window, 2^12 samples, takes at least 1024 clk_div4 cycles, well above the 128
+of the scan. The estimator result is registered exactly 136 clk_div4 edges
+after the capture of the window's last sample, padded where the pipeline is
+shorter.
+
+After a core reset all eight banks are cleared, one row a cycle from the
+first clk_div4 edge out of reset, before the first window opens. Without that
+clear the first window would add to old or random counts.
+
+Configuration transfers
+-----------------------
+
+The ring node (``qsmp_ring``) decodes packets as the interface document
+describes, checks the address, the access type and the refusal conditions,
+and starts a transfer on the ``qsmp_cfg_port`` of the register's domain.
+ID and RING_STATUS are answered by the node itself.
+
+A ``qsmp_cfg_port`` has a clk_ring side and a destination side. The clk_ring
+side holds the address, write data and operation, raises a request level,
+waits for the acknowledge through a ``qsmp_sync``, drops the request and
+waits for the acknowledge to fall. The destination side synchronizes the
+request with a ``qsmp_sync`` and, on its rising edge, asserts ``cfg_write``
+or ``cfg_read`` for one cycle, so the register acts at the third destination
+edge after the clk_ring edge that raised the request. It then holds the read
+data in a destination register and raises the acknowledge. The clk_ring side
+samples the read data only after it has seen the acknowledge, so the data
+has been stable for two clk_ring cycles.
+
+Either side's reset clears its half of the handshake, and each side sees the
+other's reset through a ``qsmp_sync``. A destination in reset is refused by
+the node.
+
+Register bus
+~~~~~~~~~~~~
+
+Inside each domain, the destination side of its cfg_port drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - cfg_write
+     - 1
+     - high for one cycle; the addressed register takes cfg_wdata at the edge ending it
+   * - cfg_read
+     - 1
+     - high for one cycle; cfg_rdata is captured at the edge ending it
+   * - cfg_address
+     - 16
+     - register address, stable while a transfer is pending
+   * - cfg_wdata
+     - 32
+     - write data, stable while a transfer is pending
+   * - cfg_rdata
+     - 32
+     - from the units, OR-combined; each unit drives zero unless addressed
+
+A COEF read is captured one core edge later, because the table's output
+follows the edge that registers its address. The lane drives cfg_rdata from
+its table in the cycle after cfg_read.
+
+Module boundaries
+-----------------
+
+The clk_core data path modules have these ports (clock ``clk`` and active
+high synchronous reset ``reset`` besides). Each unit decodes its own
+registers on the core register bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - inputs
+     - outputs
+   * - qsmp_adc_in
+     - adc_data[39:0], adc_valid
+     - window_data[159:0] (r = -4 to 11, 10 bits each, r = -4 in bits 9:0),
+       window_valid[3:0] (words c-1 to c+2, c-1 in bit 0)
+   * - qsmp_loop
+     - detector_error[12:0], bus
+     - theta[19:0], pulse_slip, pulse_early (aligned with the lane
+       registers, edge E_c + 5), cfg_rdata
+   * - qsmp_lane #(LANE, TAPS)
+     - theta[19:0], window_data, window_valid, bus
+     - lane_value[11:0], lane_valid, lane_held (edge E_c + 5), cfg_rdata
+   * - qsmp_mf_ted
+     - lane_value x4, lane_valid x4, lane_held x4, pulse_slip, pulse_early, bus
+     - y[21:0], pulse, early (edge E_c + 7), detector_error[12:0] (E_c + 8), cfg_rdata
+   * - qsmp_quant
+     - y, pulse, early, bus
+     - sample_valid, sample_data[7:0], sample_early (edge E_c + 9), cfg_rdata
+
+The divided-clock units have these ports, again with the clock and
+synchronous reset of their domain and the register bus of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - inputs
+     - outputs
+   * - qsmp_xfer
+     - clk_core, clk_div2, clk_div4 and their resets, divider_count[1:0],
+       sample_valid, sample_data[7:0], sample_early
+     - pair_valid[1:0], pair_data[15:0], pair_early[1:0] (clk_div2, edge X),
+       quad_valid[3:0], quad_data[31:0] (clk_div4)
+   * - qsmp_health
+     - pair_valid, pair_data, bus
+     - health_alarm, cfg_rdata
+   * - qsmp_extract
+     - pair_valid, pair_data, pair_early, bus
+     - block_valid, block_hash[191:0], block_index[15:0], block_enabled,
+       block_bypass (edge X + 3), extract_enable, cfg_rdata
+   * - qsmp_east
+     - block outputs, health_alarm, window_done, window_pass
+     - east_data[63:0], east_valid, east_block[15:0], east_alarm
+   * - qsmp_hist
+     - quad_valid, quad_data, bus
+     - scan results to qsmp_entropy, cfg_rdata
+   * - qsmp_entropy
+     - scan results, bus
+     - window_done, window_pass, cfg_rdata
+
+``qsmp_xfer`` takes the sample at the next core edge into slot 0 of the
+clk_div2 pair when that edge is even (the divider count reads 1 before it)
+and slot 1 otherwise, and into histogram lane (count + 1) mod 4, with count
+the divider count before the edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - clock
+   * - fakeram7_64x21
+     - 4 ceil(TAPS/2), 8 at TAPS = 4
+     - coefficient tables, single port
+     - clk_core
+   * - fakeregfile_128x64
+     - 8
+     - histogram banks, 1R1W
+     - clk_div4
+
+Both are abstract models with one typical Liberty view, so their timing
+carries a 10% derate and every figure that rests on them is an estimate. The
+shipped fakeregfile model has ports that do not match its LEF and Liberty, so
+the project writes its own model (``rtl/fakeregfile_128x64.sv``) with a
+registered read that returns the old data when the same row is written at
+the same edge. The write mask is tied high. A coefficient table is read every
+core cycle with its chip enable high and its write enable only for ring
+writes.
