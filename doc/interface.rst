@@ -385,7 +385,15 @@ An access is refused, with the error bit set and no effect, when:
 - the address is not in the register map, or a write goes to a read-only
   register;
 - a seed register is written while the extractor is enabled;
-- a WINDOW write holds a value outside 12 to 20.
+- a WINDOW write holds a W field (bits 4:0) outside 12 to 20.
+
+The ring judges a destination's reset from one synchronized copy of the core
+reset, for all three domains. A reset seen at the same clk_ring edge as the
+acknowledge refuses the access. The outcome is decided before the data bytes
+leave, at edge t0 + 11. A write whose domain is reset after it acted but
+before the acknowledge was seen is reported as refused; its register is reset
+anyway, but a coefficient table keeps the written row, because the tables
+are not cleared by reset.
 
 Clock domains in reset accept no transfer. The ring domain in reset accepts
 no packet and drives ring_out_valid low.
@@ -543,7 +551,9 @@ Requests that meet on one resource
    * - scan of the closed banks against the last write of its window
      - the scan starts after that write; no count is lost
    * - ring read in flight when its domain is reset
-     - the read is refused: data bytes zero, error bit set
+     - refused (data bytes zero, error bit set) if the reset is seen before
+       the acknowledge; a read already acknowledged returns the value it
+       captured
    * - ring transfer in flight when the ring is reset
      - the request is withdrawn; a write that has not acted is lost, one that
        has acted stays
@@ -574,8 +584,8 @@ Core reset
 
 rst_core_n resets the clk_core, clk_div2 and clk_div4 domains. After the
 synchronizer the core domain is in reset from the second core edge after
-rst_core_n is sampled low. The divider then stops both clock gates for four
-core cycles and restarts from count 0 while the reset is still asserted, so
+rst_core_n is sampled low. The divider then stops both clock gates for five
+core edges and restarts from count 0 while the reset is still asserted, so
 that the divided domains' synchronous resets act at their normal rates. The
 clk_div2 and clk_div4 domains take the core reset through two flip-flops on
 their own clocks, so they leave reset two of their own edges after the core
@@ -585,8 +595,12 @@ While the core domain is in reset, ADC words are not accepted, east_valid is
 low, and every ring access to the clk_core, clk_div2 and clk_div4 registers
 is refused.
 
+After power-up the divider's phase is arbitrary until the first core reset
+that starts from a running divider, so the receiver must take its phase from
+clk_east and never assume one.
+
 The minimum length of rst_core_n low is 100 ns. That covers the synchronizer,
-the four stopped cycles, two clk_div4 edges through the reset pipeline, and
+the five stopped edges, two clk_div4 edges through the reset pipeline, and
 four clk_ring cycles, so that the ring side sees the reset and clears its
 handshakes. After release the first east word can appear after the first
 window, that is 128 clk_div4 cycles of clear plus 2^W samples.

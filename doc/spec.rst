@@ -145,7 +145,11 @@ Resets
 ``qsmp_reset_sync`` is two flip-flops clocked by the domain's clock, with the
 raw reset as data, so assertion and release are both synchronous. Every other
 flip-flop has a synchronous reset, because ASAP7's scan flip-flops have no
-asynchronous one. An asynchronous assertion into synchronous resets would
+asynchronous one, with three exceptions: the ``qsmp_sync`` stages (a reset
+gate between them would break the synchronizer), the ring input sample
+flip-flops (they sample in reset too, so that framing can resume at once),
+and the read hold register of each ``qsmp_cfg_port``, which only the ring
+reset clears, so that an acknowledged read survives a destination reset. An asynchronous assertion into synchronous resets would
 reach different flip-flops at different edges, and a request flop could then
 survive a reset that cleared its data.
 
@@ -580,7 +584,7 @@ synchronous reset of their domain and the register bus of that domain.
      - window_done, window_pass, cfg_rdata
 
 ``qsmp_xfer`` takes the sample at the next core edge into slot 0 of the
-clk_div2 pair when that edge is even (the divider count reads 1 before it)
+clk_div2 pair when that edge is even (the divider count reads 1 or 3 before it)
 and slot 1 otherwise, and into histogram lane (count + 1) mod 4, with count
 the divider count before the edge.
 
@@ -606,7 +610,7 @@ Memories
 Both are abstract models with one typical Liberty view, so their timing
 carries a 10% derate and every figure that rests on them is an estimate. The
 shipped fakeregfile model has ports that do not match its LEF and Liberty, so
-the project writes its own model (``rtl/fakeregfile_128x64.sv``) with a
+the project writes its own model (``rtl/macro_models/fakeregfile_128x64.sv``) with a
 registered read that returns the old data when the same row is written at
 the same edge. The write mask is tied high. A coefficient table is read every
 core cycle with its chip enable high and its write enable only for ring

@@ -1,0 +1,253 @@
+QSMP test plan
+==============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/qsmp_tb.sv``, written from the interface document and the specification
+without reference to the RTL. Each run replays a case that the reference
+model's case generator (``model/gen_cases.py``) writes to ``tests/cases/NAME/``:
+the stimulus of both clock domains, the model's expected east and ring outputs,
+and the list of delivered blocks. The bench compares every output cycle with
+the model and adds its own checks of the rules that the interface document
+states directly, so that a fault shared by the model and the RTL is still
+caught where a rule covers it.
+
+Testbench
+---------
+
+The bench instantiates ``qsmp`` with default parameters as ``dut`` and drives
+every port. It reads the run name from ``+test=NAME`` and accepts the
+``+period_ns`` that sign-off appends, which must be 1.0 because the cases are
+timed for a 1.0 GHz core clock. scan_mode, scan_en and scan_in are held low,
+and scan_out is not checked, because it carries the chains in the netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time
+   * - core.hex line n driven
+     - n ns + 0.1 ns
+   * - clk_core rising edge n
+     - n ns + 0.5 ns
+   * - east outputs compared (value after edge n)
+     - n ns + 0.9 ns
+   * - ring.hex line k driven
+     - 20k ns + 5 ns
+   * - clk_ring rising edge k
+     - 20k ns + 10 ns
+   * - ring_out compared (value after edge k)
+     - 20k ns + 15 ns
+
+A run lasts exactly the N core cycles that meta.hex gives. A watchdog fails
+a run that is still going 100 ns later.
+
+Case files
+~~~~~~~~~~
+
+Every file holds one hex word a line, readable by ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+   * - meta.hex
+     - N core cycles, then M ring cycles (32 bits each)
+   * - core.hex
+     - {2'b00, rst_core_n, adc_valid, adc_data[39:0]}, one line a core cycle
+   * - ring.hex
+     - {2'b00, rst_ring_n, ring_in_valid, ring_in_data[7:0]}, one line a ring cycle
+   * - east.hex
+     - {n[31:0], 2'b00, east_alarm, east_valid, east_block, east_data}: the
+       outputs from the value after core edge n on
+   * - ringout.hex
+     - {k[31:0], 3'b000, ring_out_valid, ring_out_data}: the outputs from the
+       value after ring edge k on
+   * - blocks.hex
+     - {E[31:0], block index[15:0]} for every delivered block
+
+The change lists end with an edge number of FFFFFFFF and blocks.hex with a
+line of all ones. The first line of a change list is the first edge after
+which the reset has defined every output, and nothing before it is judged.
+That keeps the bench valid in gate simulation from random and all-ones
+starts. The generator asserts the core reset twice at power-up, because the
+divider count has no reset and its phase is fixed only by a reset entered
+from a running core domain.
+
+A case that cannot be checked fails the run: a missing or short file, a
+count in meta.hex of zero or beyond the bench's arrays (131072 core lines,
+8192 ring lines, 16384 change lines, 4096 blocks), a list without its end
+marker or out of order, an empty change or block list, and an expected
+change or block that falls after the end of the run.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+     - interface document
+   * - model comparison
+     - east_* after every core edge and ring_out_* after every ring edge equal
+       the change lists; the first five mismatches of each kind are printed
+     - all
+   * - clk_east
+     - rises only with a clk_core rising edge and is low while clk_core is
+       low; two rises are never closer than 2 ns, and out of reset they are
+       exactly 2 ns apart (a pause is allowed for 24 core edges after
+       rst_core_n is sampled low)
+     - Clocks, Core reset
+   * - east changes
+     - east_* change only at a core edge where clk_east rises
+     - Ports
+   * - idle outputs
+     - east_data and east_block are zero while east_valid is low, and
+       ring_out_data while ring_out_valid is low
+     - Ports
+   * - block shape
+     - a delivered block holds east_valid high for exactly three consecutive
+       clk_east cycles with one east_block value; a block cut by a core reset
+       is allowed to be shorter
+     - Normal operation, Core reset
+   * - fixed latency
+     - every block in blocks.hex is seen with its index, and its first word
+       appears after the eleventh clk_east rise after core edge E, which is
+       D2(E) + 10 clk_div2 cycles
+     - Fixed latency
+   * - latency phases
+     - the bench counts the listed blocks with E on a clk_div2 edge and one
+       core edge later, and needs both, except in the runs below that feed
+       one pulse every core cycle
+     - Fixed latency
+
+A run ends with a summary line and then ``BENCH PASS``, or ``BENCH FAIL``
+with the number of faults of each kind.
+
+With one pulse every core cycle and every ADC word valid, a block spans 40
+core cycles, so the last pulses of all its blocks fall at one phase of
+clk_div2. A core reset restarts the divider and the pulse index, and the
+phase after it depends on the length of the reset. The runs that feed one
+pulse every core cycle with every word valid, and deliver no block after a
+core reset in mid-run, are exempt from the phase rule: workload, entropy,
+health, ring, ring_reset and loop_step. Every other run must show both
+phases.
+
+Throughput
+~~~~~~~~~~
+
+The workload run prints ``FIGURE raw_mbps`` and ``FIGURE out_mbps``, read by
+sign-off as bench_raw_mbps and bench_out_mbps (goals 8000 and 4800). Both are
+measured over whole blocks, from the first word of the first delivered block
+to the first word of the last:
+
+- out_mbps is 192 bits times the delivered blocks less one, over that time;
+- raw_mbps is 320 bits times the advance of east_block over the same time,
+  which counts dropped blocks too.
+
+At one pulse every core cycle a block leaves every 40 ns, so the figures are
+8000 and 4800 exactly when no block is dropped.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - run
+     - stimulus
+     - review findings
+     - interface features
+   * - workload
+     - power-up, coefficient tables and registers over the ring, then one
+       pulse every core cycle (period 4.0 samples) with jitter; every block
+       after the first window is delivered
+     - R3, R6, C1
+     - normal operation, drop rule for the first window, east words,
+       throughput
+   * - slips
+     - pulse period 4.04 samples, so the pulses run slower than the clock
+       and slip; block boundaries in either slot and inside one capture
+     - R1, R6, R10
+     - slips, pulse index, Toeplitz hash, fixed latency at both phases
+   * - edge_low
+     - pulse phase held near theta 0 with jitter, early pulses; pairs of
+       invalid words move the block boundaries to the other slot
+     - R2, R6, C4
+     - saturation at -h, early pulses, phase delay bypass
+   * - edge_high
+     - pulse phase held just below 4 samples, across the wrap and back, then
+       four samples on to the edge again
+     - R2, R10, C4
+     - wrap without a step, pulse count
+   * - entropy
+     - threshold above H in the second window (blocks dropped), W changed to
+       13 in mid-window, threshold lowered in the third window; the last
+       sample of one window and the first of the next on one histogram row
+     - R4, R13
+     - drop rule, WINDOW and THRESHOLD writes in mid-window, ENTROPY reads,
+       histogram swap
+   * - health
+     - a stuck ADC trips the repetition count test, a weak pulse train on it
+       trips the adaptive proportion test; ALARM clears, one on the edge of a
+       new trip
+     - none
+     - health tests, east_alarm, ALARM write-one-to-clear, clear against a
+       new trip
+   * - ring
+     - every register read and written, with unused bits set; coefficient
+       reads and writes, single and broadcast, at the phase in use during
+       tracking; every refusal; other nodes and operations; a packet longer
+       than eight bytes and cut packets; extractor off and on in mid-block
+       with a seed write; accesses during a core reset
+     - R11, C3
+     - framing, transfers, register map, refusals, table access against the
+       lane
+   * - core_reset
+     - a core reset in each ring cycle of a read and a write into each of
+       the three domains; a reset alone in mid-traffic, then a valid ADC word
+       and a ring write in the first cycle after it
+     - R4, R12, C1, C6
+     - core reset, transfers under reset, histogram clear, first east word
+       after reset
+   * - ring_reset
+     - a ring reset from each ring cycle around a write into each domain,
+       with a read that shows whether the write acted; a reset over a packet
+       in the delay line; a reset over each byte position of a packet in a
+       back-to-back stream, then a write and a read in the first packet
+       allowed
+     - R5, C6
+     - ring reset, framing after reset, transfers withdrawn
+   * - adc_invalid
+     - pulse period 4.002 samples, with invalid ADC words one to five words
+       long where theta is near 0 and near 3.5
+     - C5, R6
+     - pulses lost to invalid words take no index
+   * - both_resets
+     - random reads and writes over the ring, then both resets at their
+       minimum lengths in mid-traffic, the ring reset in the ring cycle in
+       which the core reset falls; registers written again after them
+     - R4, R12, C1, C6
+     - histogram clear, first window and first east word after reset
+   * - loop_step
+     - proportional gain only (Kp 255, Ki 0) and three steps in the pulse
+       phase (+0.3, -0.3 and +0.15 sample), with THETA and INTEGRATOR reads
+     - R14
+     - tracking loop latency of 12 core cycles
+
+Every run also carries the common checks above, so R3 (east changes against
+clk_east), R6 (fixed latency) and C1 (clk_east never at 1 GHz, across every
+core reset) are checked in all twelve runs.
+
+Covered elsewhere
+-----------------
+
+R7 (size and TAPS) is covered by the synthesis record in runs/, R8 (crossing
+skew) by the crossing-skew script after clock tree synthesis and at sign-off,
+R9 (clk_core untimed through a gate) by the flow's unconstrained-endpoint
+check, and C2 (east outputs against clk_east) by sign-off timing at both
+corners. The bench does not look inside the design, so the loop latency of
+R14 is seen only through its effect on the outputs, as compared with the
+model.
