@@ -144,8 +144,11 @@ Resets
 
 ``qsmp_reset_sync`` is two flip-flops clocked by the domain's clock, with the
 raw reset as data, so assertion and release are both synchronous. Every other
-flip-flop has a synchronous reset, because ASAP7's scan flip-flops have no
-asynchronous one, with three exceptions: the ``qsmp_sync`` stages (a reset
+control flip-flop (state, configuration, counters and valid flags) has a
+synchronous reset, because ASAP7's scan flip-flops have no asynchronous one.
+Pure data pipeline registers of the core data path have none, since they
+flush within three core cycles, well inside the minimum reset. Three control
+groups have no reset either: the ``qsmp_sync`` stages (a reset
 gate between them would break the synchronizer), the ring input sample
 flip-flops (they sample in reset too, so that framing can resume at once),
 and the read hold register of each ``qsmp_cfg_port``, which only the ring
@@ -348,6 +351,14 @@ The first delivered sample after a core reset starts both tests.
 
 Tracking loop
 -------------
+
+Each multiply is built as radix-4 Booth rows feeding a registered carry-save
+tree, with exactly one carry-propagate add per stage, because a tap mux
+followed by a full 10 by 11 product does not fit one 1 ns stage at the slow
+corner. The named products (kp_prod, ki_prod, the tap products and the
+matched filter products) therefore exist only as carry-save pairs, and the
+loop adds the integrator and step shifted up rather than the products shifted
+down, which keeps the results exact.
 
 .. list-table::
    :header-rows: 1

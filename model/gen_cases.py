@@ -258,7 +258,7 @@ def write_lines(path, lines):
 
 
 def write_case(case, model):
-    folder = os.path.join(CASES, case.name)
+    folder = os.path.join(os.environ.get("QSMP_CASES", CASES), case.name)
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "meta.hex"), [f"{case.core_cycles:08x}", f"{case.ring_cycles:08x}"])
 
@@ -1057,7 +1057,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 1, help="runs generated at once")
+    parser.add_argument("--out", help="folder to write the runs into (default: tests/cases)")
     options = parser.parse_args()
+    if options.out:
+        os.environ["QSMP_CASES"] = os.path.abspath(options.out)
     names = options.runs or list(RUNS)
     for name in names:
         if name not in RUNS:

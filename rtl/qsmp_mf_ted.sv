@@ -115,7 +115,6 @@ module qsmp_mf_ted (
   // CARRY-SAVE TREE, E_c+6 AND E_c+7
 
   // The rows are summed modulo 2^22, which holds y exactly.
-
   for (genvar level = 0; level <= TREE_LEVELS; level++) begin : tree
     localparam int COUNT = rows_after(TREE_ROWS, level);
 

@@ -1,0 +1,47 @@
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CONFIG = signoff/qsmp.toml
+NUM_CORES ?= 8
+RESULTS = build/flow/results/asap7/qsmp/base
+
+.PHONY: ci test bench mutants model-test cases-check unit place early check-floorplan cases clean
+
+# CI
+ci: test place early
+
+test: model-test cases-check mutants unit
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(NUM_CORES)
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# The committed cases must be what the generator writes today.
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases --exclude=README.rst
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+unit:
+	tests/unit/run.sh
+
+# IMPLEMENTATION
+place:
+	$(MAKE) -C flow place NUM_CORES=$(NUM_CORES)
+
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+clean:
+	rm -rf build/*
