@@ -4,19 +4,19 @@ CONFIG = signoff/qsmp.toml
 NUM_CORES ?= 8
 RESULTS = build/flow/results/asap7/qsmp/base
 
-.PHONY: ci test bench mutants model-test cases-check unit place early check-floorplan cases clean
+.PHONY: ci test bench function model-test cases-check unit place early check-floorplan cases clean
 
 # CI
 ci: test place early
 
-test: model-test cases-check mutants unit
+test: model-test cases-check function unit
 
 # FUNCTION
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(NUM_CORES)
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
