@@ -321,7 +321,7 @@ Min-entropy estimate
 
 For a closed window, max is the largest of the 256 bin counts, each the sum
 of the four histogram lanes. With L the position of the leading one of max
-and m the four bits below it (zero where L < 4, m = floor(16 max / 2^L) - 16):
+and m = floor(16 max / 2^L) - 16, the four bits below the leading one:
 
 .. code-block:: none
 
@@ -451,7 +451,8 @@ only: sample i closes a block when i mod 40 = 39.
 The extractor enable gates delivery, not the hashing. A block is delivered
 when the enable was seen high at the capture of each of its 40 samples and
 the entropy state allows it. The seed can be written only while the
-extractor is disabled, so a delivered block always uses one seed.
+extractor is disabled, so a delivered block always uses one seed. A block
+hashes with the seed in place at its first sample.
 
 Histograms and estimator
 ------------------------

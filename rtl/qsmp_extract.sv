@@ -40,10 +40,12 @@ module qsmp_extract (
   logic [7:0]   first_data;
   logic [7:0]   second_data;
   logic [7:0]   open_data;
-  logic [1:0]   pack_count;
   logic         pack_close;
-  logic         pack_fresh;
+  logic         pack_fresh;              // working copy selects, one-hot
   logic         pack_open;
+  logic         pack_one;
+  logic         pack_two;
+  logic         pack_hold;
   logic         pack_enabled;
   logic         pack_bypass;
 
@@ -146,20 +148,24 @@ module qsmp_extract (
       first_data <= 8'd0;
       second_data <= 8'd0;
       open_data <= 8'd0;
-      pack_count <= 2'd0;
       pack_close <= 1'b0;
       pack_fresh <= 1'b1;
       pack_open <= 1'b0;
+      pack_one <= 1'b0;
+      pack_two <= 1'b0;
+      pack_hold <= 1'b0;
       pack_enabled <= 1'b0;
       pack_bypass <= 1'b0;
     end else begin
       first_data <= any_valid ? lone_data : 8'd0;
       second_data <= both_valid && !close_first ? pair_data[15:8] : 8'd0;
       open_data <= open_second ? pair_data[15:8] : 8'd0;
-      pack_count <= {both_valid, any_valid && !both_valid};
       pack_close <= close_first || close_second;
       pack_fresh <= position_next == 6'd0;
       pack_open <= open_second;
+      pack_one <= position_next != 6'd0 && any_valid && !both_valid;
+      pack_two <= position_next != 6'd0 && both_valid && !open_second;
+      pack_hold <= position_next != 6'd0 && !any_valid;
       pack_enabled <= block_open_enabled && enable_seen;
       pack_bypass <= close_first && pair_valid[0] && pair_early[0];
     end
@@ -172,15 +178,11 @@ module qsmp_extract (
   // seed while the open block is empty, so a block hashes with the seed that
   // was in place at its first sample.
   always_ff @(posedge clk) begin
-    if (pack_fresh) begin
-      working <= seed;
-    end else if (pack_open) begin
-      working <= {seed[502:0], 8'd0};
-    end else if (pack_count == 2'd2) begin
-      working <= {working[494:0], 16'd0};
-    end else if (pack_count == 2'd1) begin
-      working <= {working[502:0], 8'd0};
-    end
+    working <= ({511{pack_fresh}} & seed)
+               | ({511{pack_open}} & {seed[502:0], 8'd0})
+               | ({511{pack_one}} & {working[502:0], 8'd0})
+               | ({511{pack_two}} & {working[494:0], 16'd0})
+               | ({511{pack_hold}} & working);
   end
 
   always_comb begin

@@ -39,6 +39,7 @@ module qsmp_hist (
   logic [20:0] window_sum;
   logic        window_close;
   logic [2:0]  window_left;
+  logic        window_opens;             // the capture holds a window's first sample
   logic [3:0]  lane_side;
   logic        open_side;
   logic [19:0] window_count;
@@ -87,6 +88,8 @@ module qsmp_hist (
     end
   end
 
+  assign window_opens = window_close ? prefix[3] > window_left : window_count == 20'd0 && prefix[3] != 3'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       window_count <= 20'd0;
@@ -99,7 +102,7 @@ module qsmp_hist (
       end else begin
         window_count <= window_sum[19:0];
       end
-      if (window_close ? prefix[3] > window_left : window_count == 20'd0 && prefix[3] != 3'd0) begin
+      if (window_opens) begin
         window_size <= window_seen;
       end
       open_side <= open_side ^ window_close;
@@ -117,8 +120,9 @@ module qsmp_hist (
 
   // After reset every bank is cleared a row an edge from the first edge out of
   // reset, and samples are taken from the edge after the last row. A scan
-  // starts two edges after a window's last capture, once its last write has
-  // landed, and writes each row to zero at the edge that reads it.
+  // reads row 0 at the third edge after the window's last capture, one edge
+  // after that window's last write, and writes each row to zero at the edge
+  // that reads it.
   always_ff @(posedge clk) begin
     if (reset) begin
       clearing <= 1'b1;
