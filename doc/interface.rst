@@ -127,7 +127,10 @@ With scan_mode high every clock domain runs on clk_core: both divider gates
 pass every clk_core edge, so clk_east follows clk_core, and the ring node and
 the clk_ring side of the transfers are clocked by clk_core instead of
 clk_ring. With scan_en low the logic then captures as in functional
-operation, only faster; ring_in is sampled at clk_core edges.
+operation, only faster; ring_in is sampled at clk_core edges. Because every
+domain then runs at one rate, a write's acknowledge reaches the node after
+its decision edge t0 + 11, so ring writes in scan mode act but report the
+error bit. Reads return their data.
 In the RTL the scan ports are present and scan_out is tied low. The chains
 are stitched in the layout.
 

@@ -18,7 +18,9 @@ The bench instantiates ``qsmp`` with default parameters as ``dut`` and drives
 every port. It reads the run name from ``+test=NAME`` and accepts the
 ``+period_ns`` that sign-off appends, which must be 1.0 because the cases are
 timed for a 1.0 GHz core clock. scan_mode, scan_en and scan_in are held low,
-and scan_out is not checked, because it carries the chains in the netlists.
+except that scan_mode is raised at the end of the ring run (see "Scan mode"
+below). scan_out is not checked, because it carries the chains in the
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,9 @@ and scan_out is not checked, because it carries the chains in the netlists.
    * - ring_out compared (value after edge k)
      - 20k ns + 15 ns
 
-A run lasts exactly the N core cycles that meta.hex gives. A watchdog fails
-a run that is still going 100 ns later.
+A run lasts exactly the N core cycles that meta.hex gives, and the ring run
+300 core cycles more. A watchdog fails a run that is still going 100 ns
+later.
 
 Case files
 ~~~~~~~~~~
@@ -121,6 +124,10 @@ Checks
        core edge later, and needs both, except in the runs below that feed
        one pulse every core cycle
      - Fixed latency
+   * - scan mode
+     - in the segment at the end of the ring run, clk_east follows clk_core
+       and ring_out carries exactly the packets listed below
+     - Ports
 
 A run ends with a summary line and then ``BENCH PASS``, or ``BENCH FAIL``
 with the number of faults of each kind.
@@ -130,9 +137,62 @@ core cycles, so the last pulses of all its blocks fall at one phase of
 clk_div2. A core reset restarts the divider and the pulse index, and the
 phase after it depends on the length of the reset. The runs that feed one
 pulse every core cycle with every word valid, and deliver no block after a
-core reset in mid-run, are exempt from the phase rule: workload, entropy,
-health, ring, ring_reset and loop_step. Every other run must show both
-phases.
+core reset in mid-run, are exempt from the phase rule: workload, health,
+ring, ring_reset and loop_step. Every other run must show both phases.
+
+Scan mode
+~~~~~~~~~
+
+The ring run ends with 300 core cycles in scan mode, which the bench drives
+and judges from the interface document alone. It raises scan_mode while
+clk_core and clk_ring are both low, so that the ring clock mux makes no edge,
+and holds rst_core_n and rst_ring_n low for the first 120 cycles. Every
+register read is therefore a reset value or the value written. ring_in is
+driven at clk_core edges, and scan_en and scan_in stay low. Edges are counted
+from the first core edge of the segment.
+
+From the second edge of the segment on, clk_east must be low while clk_core
+is low and high while it is high, so it rises at every clk_core edge. From
+the fourth edge on, ring_out must be idle except for the packets below, byte
+k of a packet that starts at edge t0 leaving after edge t0 + k + 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - t0
+     - packet
+     - bytes 3 to 6 out
+     - status out
+   * - 160
+     - write for node 2
+     - unchanged
+     - unchanged
+   * - 180
+     - read QUANT
+     - 0x00008009
+     - 0x01
+   * - 200
+     - read HEALTH_CUTOFF
+     - 0x019A0020
+     - 0x01
+   * - 220
+     - read WINDOW
+     - 0x0000000C
+     - 0x01
+   * - 240
+     - write WINDOW, 17
+     - unchanged
+     - done bit set, error bit not judged
+   * - 260
+     - read WINDOW
+     - 0x00000011
+     - 0x01
+
+The reads show that the clk_core, clk_div2 and clk_div4 domains all take
+transfers on clk_core. With every clock on clk_core, a write's acknowledge
+is seen by the node at t0 + 12, one edge after the answer is taken, so the
+error bit of the write is left open and the read after it shows that the
+write acted.
 
 Throughput
 ~~~~~~~~~~
@@ -183,12 +243,16 @@ Runs
      - R2, R10, C4
      - wrap without a step, pulse count
    * - entropy
-     - threshold above H in the second window (blocks dropped), W changed to
-       13 in mid-window, threshold lowered in the third window; the last
-       sample of one window and the first of the next on one histogram row
+     - five windows; threshold above H in the second window (blocks dropped),
+       W changed to 13 in mid-window and back to 12 in the third window,
+       threshold lowered in the third; the last sample of one window and the
+       first of the next on one histogram row; exactly 4096 samples of one
+       value ending the third window with its last capture; ENTROPY read
+       after every window
      - R4, R13
-     - drop rule, WINDOW and THRESHOLD writes in mid-window, ENTROPY reads,
-       histogram swap
+     - drop rule, WINDOW and THRESHOLD writes in mid-window, ENTROPY bit for
+       bit, histogram swap inside a capture and at a capture boundary, clear
+       of each bank behind its scan
    * - health
      - a stuck ADC trips the repetition count test, a weak pulse train on it
        trips the adaptive proportion test; ALARM clears, one on the edge of a
@@ -201,10 +265,11 @@ Runs
        reads and writes, single and broadcast, at the phase in use during
        tracking; every refusal; other nodes and operations; a packet longer
        than eight bytes and cut packets; extractor off and on in mid-block
-       with a seed write; accesses during a core reset
+       with a seed write; accesses during a core reset; then the scan mode
+       segment
      - R11, C3
      - framing, transfers, register map, refusals, table access against the
-       lane
+       lane, every domain on clk_core in scan mode
    * - core_reset
      - a core reset in each ring cycle of a read and a write into each of
        the three domains; a reset alone in mid-traffic, then a valid ADC word
@@ -238,8 +303,8 @@ Runs
      - tracking loop latency of 12 core cycles
 
 Every run also carries the common checks above, so R3 (east changes against
-clk_east), R6 (fixed latency) and C1 (clk_east never at 1 GHz, across every
-core reset) are checked in all twelve runs.
+clk_east), R6 (fixed latency) and C1 (clk_east never at 1 GHz in functional
+mode, across every core reset) are checked in all twelve runs.
 
 Covered elsewhere
 -----------------

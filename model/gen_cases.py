@@ -433,59 +433,140 @@ def run_edge_high():
     return case, model
 
 
+ENTROPY_CYCLES = 51400
+LOW_CODE = 256                  # an ADC stuck this low quantizes to 0, which no pulse reaches
+LOW_COUNT = 1 << 12             # zeros in the third window
+
+
+def capture_edge(model, sample):
+    """clk_div4 edge that captures a sample into the histograms, D4(S)."""
+    edges = model.div4_edge_list
+    return edges[bisect.bisect_right(edges, sample.S)]
+
+
+def entropy_case(held=None, gap=None, low=None, reads=()):
+    case = Case("entropy", ENTROPY_CYCLES)
+    start = standard_start(case)
+    train = pulse_train(case, 501, start, 4.0)
+    if held is not None:
+        first, last, amplitude = held
+        train.hold_amplitude(first, last, amplitude)
+    back_end(case, seed_words(np.random.RandomState(502)))
+
+    events = sorted([(1520, "second"), (1800, "third")] + [(cycle, "read") for cycle in reads])
+    for cycle, event in events:
+        case.skip_to(cycle)
+        if event == "second":
+            # threshold above H and a longer window, both in the second window
+            case.write(qm.THRESHOLD, 160)
+            case.write(qm.WINDOW, 13)
+            case.read(qm.WINDOW)
+        elif event == "third":
+            # threshold below H and W back to 12, both in the third window
+            case.write(qm.THRESHOLD, 48)
+            case.write(qm.WINDOW, FIRST_WINDOW)
+            case.read(qm.THRESHOLD)
+            case.read(qm.WINDOW)
+        else:
+            case.read(qm.ENTROPY)
+
+    valid = np.ones(case.core_cycles, dtype=np.int64)
+    if gap is not None:
+        word, length = gap
+        valid[word:word + length] = 0
+    stuck = [] if low is None else [(low[0], low[1] - low[0], LOW_CODE)]
+    traffic(case, start, [train], 503, stuck=stuck, valid=valid)
+    return case, start
+
+
 def run_entropy():
-    def build(held=None):
-        case = Case("entropy", 43800)
-        start = standard_start(case)
-        train = pulse_train(case, 501, start, 4.0)
-        if held is not None:
-            first, last, amplitude = held
-            train.hold_amplitude(first, last, amplitude)
-        back_end(case, seed_words(np.random.RandomState(502)))
-
-        # Threshold above H and a longer window, both in the second window
-        case.skip_to(1520)
-        case.write(qm.THRESHOLD, 160)
-        case.write(qm.WINDOW, 13)
-        case.read(qm.ENTROPY)
-        case.read(qm.WINDOW)
-        case.skip_to(1720)
-        case.read(qm.ENTROPY)
-
-        # threshold below H again, in the third window
-        case.skip_to(1800)
-        case.write(qm.THRESHOLD, 48)
-        case.read(qm.THRESHOLD)
-        case.skip_to(2130)
-        case.read(qm.ENTROPY)
-        traffic(case, start, [train], 503)
-        return case, start, finish(case, run_model(case))
-
     # The last sample of the second window and the first of the third get
     # one histogram row, by a few pulses of equal amplitude.
-    case, start, model = build()
+    case, start = entropy_case()
+    model = run_model(case, 34000)
+    require(len(model.windows) >= 2, "the second window does not close by core edge 34000")
     boundary = sum(window.count for window in model.windows[:2])
-    word = model.samples[boundary].c
-    pulse = word - start
+    pulse = model.samples[boundary].c - start
     amplitude = 150.0
     for attempt in range(6):
-        case, start, model = build((pulse - 8, pulse + 8, amplitude))
+        held = (pulse - 8, pulse + 8, amplitude)
+        case, start = entropy_case(held)
+        model = run_model(case, 34000)
         rows = {model.samples[index].q >> 1 for index in range(boundary - 4, boundary + 4)}
         if len(rows) == 1:
             break
         amplitude += 3.0
     require(len(rows) == 1, "no common histogram row across the window boundary")
+    row = rows.pop()
+
+    # A few invalid words in the third window lose pulses until its last
+    # capture holds no sample of the fourth, so that the fourth window opens
+    # at a capture of its own.
+    second_end = model.windows[1].last_edge
+    gap_word = second_end + 1200
+    horizon = second_end + 8192 + 400
+    for length in range(1, 5):
+        gap = (gap_word, length)
+        case, start = entropy_case(held, gap)
+        model = run_model(case, horizon)
+        aligned = (len(model.windows) >= 3 and model.window is not None
+                   and model.window.first_edge > model.windows[2].last_edge)
+        if aligned:
+            break
+    require(aligned, "no invalid stretch aligns the end of the third window")
+
+    # The third window ends with exactly 2^12 zeros from an ADC stuck low,
+    # reaching into the fourth window by a few words. One zero fewer moves
+    # the leading one of the maximum down and raises H by one, so a sample
+    # of the last capture counted in the wrong window shows in ENTROPY.
+    end = sum(window.count for window in model.windows[:3])
+    last_word = model.samples[end - 1].c
+    low_first = last_word - LOW_COUNT + 1
+    for attempt in range(8):
+        low = (low_first, last_word + 3)
+        case, start = entropy_case(held, gap, low)
+        model = run_model(case, horizon)
+        zeros = model.windows[2].counts[0]
+        if zeros == LOW_COUNT:
+            break
+        low_first += zeros - LOW_COUNT
+    require(zeros == LOW_COUNT and model.samples[end - 1].c == last_word, f"{zeros} zeros in the third window")
+
+    # ENTROPY is read after every window's result
+    case, start = entropy_case(held, gap, low)
+    model = run_model(case)
+    reads = [window.result_edge // CORE_PER_RING + 2 for window in model.windows]
+    case, start = entropy_case(held, gap, low, reads)
+    model = finish(case, run_model(case))
 
     windows = model.windows
+    require(len(windows) >= 5, f"{len(windows)} windows")
+    third = windows[2]
+    last_capture = [s for s in model.samples[end - 4:end + 1] if capture_edge(model, s) == third.last_edge]
+    entropy_reads = [t.act_edge for t in model.transfers if t.address == qm.ENTROPY and t.result == "ok"]
+    results = [w.result_edge for w in windows] + [case.core_cycles]
+    uncleared = [qm.min_entropy(max(a + b for a, b in zip(windows[n - 2].counts, windows[n].counts)), windows[n].log2)
+                 for n in (3, 4)]
+    phases = block_positions(model)[1]
     covers("entropy", {
-        "three windows": len(windows) >= 3,
-        "a failing window": len(windows) >= 2 and windows[1].passed is False,
-        "a passing window after it": len(windows) >= 3 and windows[2].passed is True,
-        "the new W from the next window": len(windows) >= 3 and [w.log2 for w in windows[:3]] == [12, 12, 13],
+        "five windows, the new W from the next window": [w.log2 for w in windows[:5]] == [12, 12, 13, 12, 12],
+        "a failing window, then passing ones again": [w.passed for w in windows[:5]] == [True, False, False, True, True],
+        "second window ends inside a capture": windows[2].first_edge == windows[1].last_edge,
+        "third window ends with its last capture": windows[3].first_edge > third.last_edge,
+        "2^12 zeros are the largest bin of the third window": third.maximum == LOW_COUNT == third.counts[0],
+        "later bins in the third window": any(third.counts[2:]),
+        "zeros in the last capture of the third window": len(last_capture) == 4 and all(s.q == 0 for s in last_capture),
+        "ENTROPY read after every result": all(any(a < e < b for e in entropy_reads)
+                                               for a, b in zip(results[:5], results[1:6])),
+        "a bank left uncleared would change H": uncleared[0] != windows[3].h and uncleared[1] != windows[4].h,
+        "last pulses at both core phases": min(phases.values()) >= 5,
     })
     spans = ", ".join(f"W {w.log2} edges {w.first_edge}-{w.last_edge} H {w.h} pass {int(w.passed)} at {w.result_edge}"
-                      for w in model.windows)
-    case.notes.append(f"windows: {spans}; samples {boundary - 4} to {boundary + 3} on row {rows.pop()}")
+                      for w in windows)
+    case.notes.append(f"windows: {spans}")
+    case.notes.append(f"samples {boundary - 4} to {boundary + 3} on row {row}, {gap[1]} invalid words at {gap[0]}, "
+                      f"ADC at {LOW_CODE} for words {low[0]} to {low[1] - 1}, H of the fourth and fifth windows "
+                      f"{uncleared} with a bank left uncleared, blocks by phase of E {phases}")
     return case, model
 
 
