@@ -316,3 +316,27 @@ check, and C2 (east outputs against clk_east) by sign-off timing at both
 corners. The bench does not look inside the design, so the loop latency of
 R14 is seen only through its effect on the outputs, as compared with the
 model.
+
+Mutants
+-------
+
+The bench catches 30 of 30 mutants drawn over all modules and 17 of 20 in
+control logic. We believe the three survivors change no output under any
+input, for these reasons:
+
+- A bank's read enable forced on (two mutants, one per bank side). The read
+  data is used only by the increment stage, when a sample of that side was
+  read at the previous edge anyway, and by the scan, one edge after a
+  scanning read. The lane side never equals the scan side during a scan,
+  because a window of at least 4096 samples outlasts the 130-edge scan, so
+  the extra reads load no register.
+- The clk_div2 port's acknowledge not cleared by a reset. The capture term
+  already excludes the clear, so the only change is that a high acknowledge
+  stays high until the request falls. After a ring reset the request falls
+  one ring edge later and the node sees the acknowledge low before any later
+  packet reaches its decision edge. After a core reset the node sees the
+  reset no later than the extended acknowledge, and the reset takes priority,
+  so both versions refuse.
+
+These arguments were worked through by reading the RTL and by running all
+twelve runs on a copy with each mutant in place; no formal proof was run.
