@@ -1,0 +1,64 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(ROOT)/build/flow
+NUM_CORES ?= 8
+TAPS ?= 4
+PYTHON ?= python3
+
+export FLOW_HOME
+
+# The platform's own list would overwrite this one, so it is passed on the
+# command line. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+# After synthesis the scan flops may be resized.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT and RVT only, so that SLVT cells appear only where
+# timing repair puts them and stay under the specification's share.
+SYNTH_DONT_USE = $(DONT_USE) SDF* *_ASAP7_75t_SL
+
+ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+	NUM_CORES=$(NUM_CORES) TAPS=$(TAPS) \
+	$(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)') \
+	$(if $(SDC_FILE),SDC_FILE='$(SDC_FILE)')
+
+RESULTS = $(BUILD)/results/asap7/qsmp/base
+
+.PHONY: synth floorplan place ci cells timing picture check clean orfs-%
+
+$(BUILD):
+	mkdir -p $@
+
+# STAGES
+synth: | $(BUILD)
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' place
+	$(MAKE) --no-print-directory check
+
+# Any other target of the flow, for example orfs-do-3_3_place_gp
+orfs-%: | $(BUILD)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' $*
+
+# CHECKS AND REPORTS
+check:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py $(RESULTS)/3_place.odb $(ROOT)/flow/config.mk
+
+ci: place
+
+cells:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/count_cells.tcl RUN_LOG_NAME_STEM=count_cells
+
+timing:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
+
+picture:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -1,0 +1,67 @@
+export QSMP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export QSMP_SCRIPTS = $(QSMP_ROOT)/flow/scripts
+
+export DESIGN_NAME = qsmp
+export PLATFORM = asap7
+
+# DESIGN
+TAPS ?= 4
+export VERILOG_FILES ?= $(addprefix $(QSMP_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QSMP_ROOT)/design.json))
+export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+export SDC_FILE ?= $(QSMP_ROOT)/constraints/qsmp_func.sdc
+# With this set the SDC leaves scan_en free, so that the shift paths are
+# timed and repaired with the functional ones.
+export QSMP_SCAN_FREE = 1
+
+export MACRO_NAMES = fakeram7_64x21 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# Flops and clock buffers come from the first threshold voltage named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# FLOORPLAN
+# The core is sized in floorplan_size.tcl from the synthesized area.
+export QSMP_START_UTILIZATION = 0.53
+export QSMP_DIE_ASPECT = 2.0
+export QSMP_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(QSMP_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(QSMP_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(QSMP_SCRIPTS)/pdn.tcl
+
+# ROUTING LAYERS
+# M1 holds the cell pins and rails, so signal wires start on M2. M8 and M9
+# carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The stages' own metric reports cost half a minute each. The placed timing
+# comes from report_timing.tcl instead.
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(QSMP_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(QSMP_SCRIPTS)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100

@@ -1,0 +1,61 @@
+Runs
+====
+
+The flow runs from the repository root with ``make -C flow place``. It puts
+everything under ``build/flow`` (or ``BUILD=...``), at ``NUM_CORES=8`` unless
+told otherwise. Each stage leaves its database in
+``build/flow/results/asap7/qsmp/base``, and a stage that changed can be rerun
+alone, for example ``make -C flow orfs-do-3_3_place_gp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - TAPS
+     - stage reached
+     - WNS clk_core (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - result
+   * - `01 <01_first_synthesis.rst>`_
+     - 3 to 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,977.1 at TAPS = 4
+     - cell count by unit
+   * - `02 <02_first_placement.rst>`_
+     - 4
+     - detailed placement
+     - +155.1
+     - 0
+     - +1.4
+     - 0.10
+     - not routed
+     - 46,956 cells
+     - placement check fails on clk_east
+   * - `03 <03_placement.rst>`_
+     - 4
+     - detailed placement
+     - +148.8
+     - 0
+     - -6.7
+     - 0.10
+     - not routed
+     - 6,056.2 (45,268 cells)
+     - both checks pass, 14 min 44 s
+
+Setup is read at the slow corner and hold at the fast corner, with ideal
+clocks. The overflow is the global placer's final density overflow, since
+nothing is routed yet.
+
+.. image:: placed.png
+
+The picture shows run 03 after detailed placement, coloured by top-level
+instance, with the macros in grey.
