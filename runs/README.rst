@@ -50,6 +50,16 @@ alone, for example ``make -C flow orfs-do-3_3_place_gp``.
      - not routed
      - 6,056.2 (45,268 cells)
      - both checks pass, 14 min 44 s
+   * - `04 <04_hold_room.rst>`_
+     - 4
+     - detailed placement
+     - +162.7
+     - 0
+     - -1.9
+     - 0.10
+     - not routed
+     - 6,057.3 (45,277 cells)
+     - both checks pass, 16 min 44 s from an empty build folder
 
 Setup is read at the slow corner and hold at the fast corner, with ideal
 clocks. The overflow is the global placer's final density overflow, since
@@ -57,5 +67,5 @@ nothing is routed yet.
 
 .. image:: placed.png
 
-The picture shows run 03 after detailed placement, coloured by top-level
+The picture shows run 04 after detailed placement, coloured by top-level
 instance, with the macros in grey.
