@@ -93,10 +93,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_out_ports
 # SOUTH SCAN PORTS
 
 # The scan ports carry no data in functional mode. They keep the core period
-# with no outside delay, so that every endpoint stays timed.
-set_input_delay {*}$core_outside -max 0 $scan_in_ports
+# with the tester's 40% at each end, so that every endpoint stays timed.
+set_input_delay {*}$core_outside -max 400 $scan_in_ports
 set_input_delay {*}$core_outside -min 0 $scan_in_ports
-set_output_delay {*}$core_outside -max 0 $scan_out_ports
+set_output_delay {*}$core_outside -max 400 $scan_out_ports
 set_output_delay {*}$core_outside -min 0 $scan_out_ports
 
 # RESETS
