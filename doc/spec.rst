@@ -627,3 +627,146 @@ registered read that returns the old data when the same row is written at
 the same edge. The write mask is tied high. A coefficient table is read every
 core cycle with its chip enable high and its write enable only for ring
 writes.
+
+Size
+----
+
+The first synthesis at TAPS = 4 (hierarchical, slow corner, LVT and RVT)
+gave 48,096 cells and 5,977.1 um2 of standard cells: 15,003 in the four lanes,
+17,522 in the extractor, 4,697 in the histograms, 2,779 in the matched filter
+and detector, 2,453 in the loop, and 5,642 in the rest. Timing-driven
+placement removed about 5,200 of the buffers that synthesis had inserted and
+left 45,277 cells with the scan flops and lockup latches. On top of that we
+expect about five hold buffers on each of the 864 untied SRAM inputs, one scan
+hold buffer for every four flops and one clock buffer for every 20 sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - tables
+     - synthesized
+     - expected placed
+   * - 3
+     - 8
+     - 45,458
+     - 48,400
+   * - 4
+     - 8
+     - 48,096
+     - 50,900
+   * - 5
+     - 12
+     - 50,959
+     - 54,200
+   * - 6
+     - 12
+     - 54,535
+     - 57,600
+
+TAPS = 4 comes nearest 50,000, so it stays at its default. The expected
+placed count applies the ratio of placed to synthesized cells seen at
+TAPS = 4 (0.941) before adding the hold and clock buffers. The run records
+give the counts by unit for every TAPS.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long axis west to east, sized for 53%
+starting utilization from the synthesized standard-cell area and the macro
+area:
+
+.. code-block:: none
+
+   macro area  = 8 x (5.51 x 11.2) + 8 x (8.36 x 33.6)   = 2,740.9 um2
+   core area   = (5,977.1 + 2,740.9) / 0.53             = 16,449 um2
+   core        = 182.52 x 90.18 um (rows of 0.27 um, sites of 0.054 um)
+   die         = core + 1.08 um on every side            = 184.68 x 92.34 um
+
+The data flows west to east, and the floorplan follows it.
+
+- West band (0 to 15% of the width): the ADC pins along the middle of the
+  west edge (25 to 75% of its length), the port registers and the window.
+- Lane band (15 to 45%): lanes 0 to 3 as strips of 22.5 um, north to south.
+  A strip is too low for two 11.2 um tables with their halos (24.6 um), so
+  the table column for three tables a lane is built as three columns of one
+  table each, at the east end of the band, 14.15 um apart (the table and an
+  8.64 um channel for the next column's pins). The tables are in R0, so their
+  pins, all on the west edge in M4, face the multipliers. TAPS = 4 fills the
+  first two columns; TAPS = 5 or 6 fills the third with no change to the
+  scripts. A 2.16 um strip on each table's pin edge is kept free of logic by
+  a soft blockage for the hold buffers of its inputs.
+- Loop: matched filter, detector, loop filter and NCO between the table
+  columns and the centre, within about 50 um of every table.
+- Centre (45 to 55%): the clock generator, the quantizer and the slot
+  registers, so the crossing flops of all three clocks sit near the root.
+  clk_core and rst_core_n enter on the south edge at 47.5 to 49.5%.
+- Histogram pairs (50 to 85%): two pairs of banks against the north edge
+  and two against the south edge, each pair mirrored (MY and R0) so both
+  banks face a 12 um shared channel that holds the lane's read-modify-write
+  logic. Two pairs of 28.72 um fit in the band with 6.4 um to spare, which
+  is shared out evenly. The estimator sits between the rows.
+- East band (55 to 100%): health tests and the extractor on the centre line,
+  the east output registers at the east edge, and the east pins with
+  clk_east at the middle of the east edge.
+- North edge: ring pins at 36 to 49%, beside the ring node. South edge: scan
+  pins on both sides of the clock pins.
+
+Macros keep halos of 2.16 um at their sides and 1.08 um above and below, and
+the northern and southern banks stand flush with the core edge, so no short
+row is left outside them. Taps stand 25 um apart and end every row segment,
+within the kit's 30 um.
+
+Power grid
+----------
+
+VDD and VSS run on M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch),
+M6 straps (0.288 um at 5.4 um), and a mesh on M8 and M9 (1.6 um at 21.6 um)
+that forms the block's supply pins. M6 reaches M8 through M7 landing straps
+of 0.544 um under each M9 strap, which take about 5% of the M7 tracks. Each
+macro gets M5 straps at 2.7 um across its M4 supply bars.
+
+By estimate the macros take 28 mW (1.5 mW a table, 2.0 mW a bank) and the
+logic about as much, close to 3 W/mm2 over the 0.0165 mm2 core. The static
+drop limit is 2.5% per rail, 17.5 mV at the typical 0.7 V.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge beside the clock generator,
+so its tree needs no trunk. The clk_core tree is built from the port and the
+two divided trees from the gate outputs, with clock wires estimated on M5.
+The ring tree starts at its mux. The targets are insertion delay at most
+350 ps on clk_core and 420 ps on the divided clocks, skew at most 80 ps within
+each domain, and at most 80 ps between clk_core and the divided clocks at the
+flops of every crossing path. The divided clocks carry the one gate within
+their larger budget. After the tree the earlier side's leaf nets at the
+crossing flops get delay cells until the crossing-skew script reads at most
+40 ps at SS and FF. clk_east is balanced at its port to the east registers'
+mean clk_div2 arrival, because the east outputs are also constrained against
+clk_east. The macros' clock pins join their domain's register tree.
+
+Scan
+----
+
+4,370 flops are scan flops in eight chains of 546 or 547, stitched by
+location after global placement, with scan_in and scan_out on the south edge.
+The clock generator's flops, both reset synchronizers and the first stage of
+each of the eleven two-flop synchronizers stay out of the chains, so no chain
+ends on a synchronizer's first stage. The domains hold 1,726 (clk_core),
+1,712 (clk_div2), 589 (clk_div4) and 343 (clk_ring) flops, so chains kept
+inside one domain could not be balanced. Three chains cross one domain
+boundary each, through a DLLx1 lockup latch clocked by the launching tree.
+The SDFH scan flops have only QN, so the chains invert. The divider gates take
+scan_mode on their test enable.
+
+Sign-off
+--------
+
+One level, ``qsmp``, configured by signoff/qsmp.toml, which includes the
+locked limits. The modes func and shift each have their SDC under
+constraints/. The targets that ``signoff`` does not measure are measured by
+the project's own scripts: insertion delay and skew per domain, crossing
+skew, both latencies, the SLVT share, utilization, a scan shift simulation
+through every chain and a four-state simulation of the reset. The design is
+flat, so flat timing across a hierarchy does not apply.
