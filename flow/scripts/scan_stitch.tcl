@@ -87,7 +87,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] "scan_lockup_$chain\_$index"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set previous_net [net_of [$latch findITerm Q] "scan_lockup_$chain\_$index"]
+      set previous_net [net_of [$latch findITerm Q] "scan_lockup_$chain\_$index\_q"]
       $latch setLocation {*}[$previous_flop getLocation]
       $latch setPlacementStatus PLACED
       incr lockups
