@@ -524,6 +524,43 @@ Addresses are 16-bit. Fields not listed read as zero and ignore writes.
        17 H >= THRESHOLD
      - 0
 
+When a write applies
+~~~~~~~~~~~~~~~~~~~~
+
+A write acts at one edge of its domain, the third after the clk_ring edge
+that raised the request. From that edge on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - first use of the new value
+   * - LOOP_STEP, LOOP_GAIN
+     - the next loop filter products and loop sum; theta moves one core cycle
+       later
+   * - LANE_OFFSETn
+     - the next lane position, so the word whose position is registered at
+       the following core edge
+   * - MF_WEIGHTn
+     - the next matched filter products
+   * - QUANT
+     - the next quantized sample
+   * - COEF
+     - the next table read; the write itself holds the lane for one pulse
+   * - EXT_CTRL
+     - samples captured from the following clk_div2 edge; a block with any
+       sample captured while disabled is dropped
+   * - HEALTH_CUTOFF
+     - samples captured from the following clk_div2 edge
+   * - ALARM
+     - cleared at the write edge, unless a trip sets it at the same edge
+   * - SEEDn
+     - accepted only while the extractor is disabled; the next block to open
+   * - WINDOW
+     - the next window to open
+   * - THRESHOLD
+     - the next window result
+
 Coefficient addresses
 ~~~~~~~~~~~~~~~~~~~~~
 
