@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place ci cells timing picture check clean orfs-%
+.PHONY: synth floorplan place cts route final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -40,6 +40,19 @@ place: floorplan
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' place
 	$(MAKE) --no-print-directory check
 
+# The later stages start from whatever the earlier ones left, so a change
+# to the clock scripts reruns only the tree and what follows it.
+cts:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' cts
+	$(MAKE) --no-print-directory clocks CLOCK_STAGE=4_cts
+
+route:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' route
+
+final:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' finish
+	$(MAKE) --no-print-directory clocks CLOCK_STAGE=6_final
+
 # Any other target of the flow, for example orfs-do-3_3_place_gp
 orfs-%: | $(BUILD)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' $*
@@ -54,11 +67,24 @@ ci: place
 cells:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/count_cells.tcl RUN_LOG_NAME_STEM=count_cells
 
+# Clock tree figures, one corner a session, since OpenSTA mixes the corners
+# in the latency of a generated clock.
+CLOCK_STAGE ?= 4_cts
+clocks:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_slow \
+		CORNERS=slow QSMP_CLOCK_STAGE=$(CLOCK_STAGE)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_fast \
+		CORNERS=fast QSMP_CLOCK_STAGE=$(CLOCK_STAGE)
+
 timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing
 
 picture:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
+
+routed_picture:
+	klayout -zz -r $(ROOT)/flow/scripts/routed_picture.py -rd gds=$(RESULTS)/6_final.gds \
+		-rd picture=$(BUILD)/reports/asap7/qsmp/base/routed.png
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

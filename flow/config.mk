@@ -65,3 +65,23 @@ export POST_RESIZE_TCL = $(QSMP_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree builder's inputs are prepared in cts_pre.tcl and the trees are
+# finished in cts_post.tcl (macro leaves, clk_east, crossing trim), ahead of
+# the repair that the stage would otherwise run before them.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(QSMP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(QSMP_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export QSMP_SDC = $(SDC_FILE)
+export QSMP_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export QSMP_DELAY_CELL = BUFx2_ASAP7_75t_R
+export QSMP_CROSSING_TARGET = 25
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(QSMP_SCRIPTS)/repair_constraints.tcl
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(QSMP_SCRIPTS)/final_pre.tcl

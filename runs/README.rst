@@ -1,11 +1,13 @@
 Runs
 ====
 
-The flow runs from the repository root with ``make -C flow place``. It puts
-everything under ``build/flow`` (or ``BUILD=...``), at ``NUM_CORES=8`` unless
-told otherwise. Each stage leaves its database in
-``build/flow/results/asap7/qsmp/base``, and a stage that changed can be rerun
-alone, for example ``make -C flow orfs-do-3_3_place_gp``.
+The flow runs from the repository root with ``make -C flow place``, then
+``cts``, ``route`` and ``final``. It puts everything under ``build/flow``
+(or ``BUILD=...``), at ``NUM_CORES=8`` unless told otherwise. Each stage
+leaves its database in ``build/flow/results/asap7/qsmp/base``, and a stage
+that changed can be rerun alone, for example ``make -C flow
+orfs-do-3_3_place_gp``. ``make -C flow clocks CLOCK_STAGE=4_cts`` measures
+the clock trees of a stage at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +62,21 @@ alone, for example ``make -C flow orfs-do-3_3_place_gp``.
      - not routed
      - 6,057.3 (45,277 cells)
      - both checks pass, 16 min 44 s from an empty build folder
+   * - `05 <05_clock_tree.rst>`_
+     - 4
+     - clock tree
+     - +6.9
+     - 0
+     - -8.3
+     -
+     - not routed
+     - 46,394 cells
+     - tree figures within limits at both corners, 9 min 52 s
 
-Setup is read at the slow corner and hold at the fast corner, with ideal
-clocks. The overflow is the global placer's final density overflow, since
-nothing is routed yet.
+Up to run 04, setup is read at the slow corner and hold at the fast corner,
+with ideal clocks, and the overflow is the global placer's final density
+overflow. From run 05 on, the clocks are propagated, both corners are loaded
+in one session, and the overflow is the global router's once there is one.
 
 .. image:: placed.png
 

@@ -1,0 +1,191 @@
+source $::env(QSMP_SCRIPTS)/clock_arrivals.tcl
+set block [ord::get_db_block]
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# DIVIDER GATES AND RING CLOCK MUX
+set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer getFirstOutput] getNet]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst qsmp_root_pin]
+  if {$property == "NULL"} continue
+  [$inst findITerm [$property getValue]] connect $root_net
+  utl::info FLW 984 "[$inst getName] joined to [$root_net getName]"
+}
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# A macro gets a leaf buffer of its own beside its clock pins, fed from the
+# net above the leaf buffer of its nearest register, so that it is clocked at
+# the depth of its domain's registers. On a leaf net of registers the macro
+# pins (up to 20 fF for the two of a register file) came 80 ps late.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+set sinks [domain_sinks]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    set property [odb::dbStringProperty_find $inst "qsmp_clock_[[$iterm getMTerm] getName]"]
+    if {$property != "NULL"} {
+      lappend clock_pins $iterm
+      set clock [$property getValue]
+    }
+  }
+  if {$clock_pins == {}} continue
+  lassign [pin_location [lindex $clock_pins 0]] x y
+  set best ""
+  foreach pin [dict get $sinks $clock] {
+    set register [sta::sta_to_db_pin $pin]
+    lassign [pin_location $register] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
+  set macro_net [odb::dbNet_create $block "[$leaf_buffer getName]_[$inst getName]"]
+  $macro_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[$inst getName]"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [input_net $leaf_buffer]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $macro_net
+    }
+  }
+  foreach iterm $clock_pins {
+    $iterm connect $macro_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 985 "[$inst getName] clocked by [$buffer getName] beside [$leaf_buffer getName]"
+}
+estimate_parasitics -placement
+
+# FORWARDED CLOCK
+# The forwarding buffer at the clk_east pin takes the clk_div2 tree one level
+# above the leaf buffer that serves most of the east port registers, so that
+# the port sits at the depth of those registers. Delay cells ahead of the
+# buffer then close what is left against the registers' mean arrival.
+set delay_cell $::env(QSMP_DELAY_CELL)
+set sinks [domain_sinks]
+set ::slow [lindex [sta::scenes] 0]
+set ::east_registers {}
+set leaf_counts {}
+foreach pin [get_fanin -to [get_ports {east_data[*] east_valid east_block[*] east_alarm}] -startpoints_only -flat] {
+  if {[get_property $pin direction] != "input"} continue
+  lappend ::east_registers $pin
+  dict incr leaf_counts [[[sta::sta_to_db_pin $pin] getNet] getName]
+}
+set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
+set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
+set tap_net [input_net $leaf_buffer]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst qsmp_forward_pin]
+  if {$property != "NULL"} {
+    set forward_pin [$inst findITerm [$property getValue]]
+  }
+}
+$forward_pin connect $tap_net
+set ::forward_output [get_pins [[[$forward_pin getInst] getFirstOutput] getName]]
+$tap_net setSigType CLOCK
+estimate_parasitics -placement
+utl::info FLW 986 "[[$forward_pin getInst] getName] fed from [$tap_net getName], above [$leaf_buffer getName]"
+
+# With several corners loaded, clk_east's own latency mixes the corners
+# over its whole path, so the forwarding buffer's output is measured on
+# clk_div2 instead.
+proc east_difference {} {
+  sta::worst_slack_cmd max
+  set ::clock_offsets [source_offsets]
+  set times {}
+  foreach pin $::east_registers {
+    lappend times [middle [dict get [clock_arrivals $pin] clk_div2 $::slow]]
+  }
+  set port [middle [dict get [clock_arrivals $::forward_output] clk_div2 $::slow]]
+  return [expr {$port - [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set forward_location [[$forward_pin getInst] getLocation]
+for {set step 0} {$step < 8} {incr step} {
+  set difference [east_difference]
+  utl::info FLW 987 [format "clk_east against the east registers: %+.1f ps" $difference]
+  if {$difference > -10} break
+  insert_buffer -net [get_nets [[$forward_pin getNet] getName]] -load_pins [get_pins [$forward_pin getName]] \
+    -buffer_cell $delay_cell -location [lmap value $forward_location {ord::dbu_to_microns $value}] \
+    -buffer_name clk_east_delay -net_name clk_east_delay
+  [$forward_pin getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+
+# CROSSING TRIM
+# Each round takes the worst crossing path, at either corner, and puts a
+# delay cell on the leaf net of its earlier register, ahead of every
+# crossing register on that net that is only ever the earlier side. The
+# target leaves room under the 40 ps of the design review for routing.
+set trim_target $::env(QSMP_CROSSING_TARGET)
+set pairs {}
+foreach {from to} {clk_core clk_div2 clk_core clk_div4 clk_div2 clk_core clk_div4 clk_core} {
+  foreach pair [crossing_pairs $from $to] {
+    lappend pairs [list {*}$pair $from $to]
+  }
+}
+utl::info FLW 988 "Crossing paths between clk_core and the divided clocks: [llength $pairs]"
+
+set inserted 0
+for {set round 0} {$round < 40} {incr round} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set early_pins {}
+  set late_pins {}
+  foreach pair $pairs {
+    lassign $pair launch capture from to
+    set launch_times [dict get [clock_arrivals $launch] $from]
+    set capture_times [dict get [clock_arrivals $capture] $to]
+    foreach corner [dict keys $launch_times] {
+      set skew [expr {[middle [dict get $capture_times $corner]] - [middle [dict get $launch_times $corner]]}]
+      if {abs($skew) <= $trim_target} continue
+      set early [expr {$skew > 0 ? $launch : $capture}]
+      set late [expr {$skew > 0 ? $capture : $launch}]
+      dict set early_pins [get_full_name $early] $early
+      dict set late_pins [get_full_name $late] 1
+      if {abs($skew) > abs($worst)} {
+        set worst $skew
+        set worst_early $early
+      }
+    }
+  }
+  utl::info FLW 989 [format "Trim round %d: worst crossing skew %+.1f ps" $round $worst]
+  if {$worst == 0.0} break
+
+  set leaf_net [[sta::sta_to_db_pin $worst_early] getNet]
+  set loads {}
+  dict for {name pin} $early_pins {
+    if {![dict exists $late_pins $name] && [[sta::sta_to_db_pin $pin] getNet] == $leaf_net} {
+      lappend loads $pin
+    }
+  }
+  if {$loads == {}} {
+    utl::warn FLW 992 "No register on [$leaf_net getName] can be delayed alone, trim stops"
+    break
+  }
+  lassign [[[sta::sta_to_db_pin $worst_early] getInst] getLocation] x y
+  insert_buffer -net [get_nets [$leaf_net getName]] -load_pins $loads -buffer_cell $delay_cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name crossing_delay -net_name crossing_delay
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  incr inserted
+  estimate_parasitics -placement
+}
+utl::info FLW 993 "Crossing trim inserted $inserted delay cells"
