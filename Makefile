@@ -4,7 +4,7 @@ CONFIG = signoff/qsmp.toml
 NUM_CORES ?= 8
 RESULTS = build/flow/results/asap7/qsmp/base
 
-.PHONY: ci test bench function model-test cases-check unit place early check-floorplan cases clean
+.PHONY: ci test bench function model-test cases-check unit place early check-floorplan cases signoff layout own-signoff clean
 
 # CI
 ci: test place early
@@ -42,6 +42,23 @@ early:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+# SIGN-OFF
+# The whole block from a clean checkout to GDS, then signoff and the
+# project's own scripts. Both always run, and either failing fails the target.
+layout:
+	$(MAKE) -C flow place NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow cts NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow route NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
+
+own-signoff:
+	scripts/own_signoff.sh $(RESULTS) build/signoff/qsmp/bench
+
+signoff: layout
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES); status=$$?; \
+	scripts/own_signoff.sh $(RESULTS) build/signoff/qsmp/bench || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
