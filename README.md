@@ -12,16 +12,19 @@ eight fakeregfile_128x64 histogram banks.
 
 ![placed layout](runs/placed.png)
 
-The block is **not signed off**. The layout has been taken through global
-and detailed placement only; clock trees, routing and the layout checks are
-the next work.
+The block is **not signed off**. The layout has been taken through
+placement and clock tree synthesis, where every clock target is met; routing,
+the GDS and the whole `signoff` run are the next work.
 
 ## Targets and results
 
 Figures come from the runs named, on the RTL of commit 026c43a (the RTL is
 unchanged since). Function figures are from `make function` (signoff's
-bench, coverage and mutants checks); placement figures from run 04 in
-[runs/](runs/README.rst), with ideal clocks.
+bench, coverage and mutants checks) at commit a534aff; placement figures from
+run 04 in [runs/](runs/README.rst), with ideal clocks; clock figures from run
+05 (commit 8f76ca4) measured by the project's scripts in
+[scripts/](scripts/README.rst) on its CTS database, with placement
+parasitics.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -34,12 +37,16 @@ bench, coverage and mutants checks); placement figures from run 04 in
 | tracking loop | at most 14 core cycles | 12 | bench, loop_step | met in RTL |
 | setup clk_core, SS with OCV | 1.0 ns, placed within 50 ps | +162.7 ps | 04, placement | met at placement |
 | setup clk_div2 / clk_div4, SS | 2.0 / 4.0 ns | +305.0 / +318.2 ps | 04, placement | met at placement |
-| hold, FF | no violation | -1.9 ps with ideal clocks, no hold repair before the tree | 04 | open |
+| hold, FF | no violation | repaired at CTS; judged by signoff only after routing | 05 | open |
 | placed cells | about 50,000 | 45,277 plus 16 macros | 04 | see runs/01 (TAPS = 4) |
 | starting utilization | 53% | 53.0% | 04 | met |
 | SLVT share | at most 25% | 0% | 04 | met at placement |
-| insertion delay, skew | 350 / 420 ps, 80 ps | no tree built yet | | open |
-| crossing skew | at most 80 ps | no tree built yet | | open |
+| insertion delay | 350 ps clk_core, 420 ps divided | 308 / 316 / 346 ps (clk_core / clk_div2 / clk_div4, SS) | 05, own script | met at CTS |
+| skew in each domain | 80 ps | 42.8 / 31.3 / 66.0 ps (SS) | 05, own script | met at CTS |
+| crossing skew | 80 ps (trim target 40 ps) | 31.1 ps worst (FF, clk_core to clk_div4) | 05, own script | met at CTS |
+| clk_east at its port | balanced to the east registers | 15.9 ps from their mean (SS) | 05 | met at CTS |
+| scan chains | eight, balanced | 8 chains of 546 or 547, shift simulation passes | 05, own script | met |
+| reset, four-state | no control output unknown | none in 8,000 cycles from all X | own script | met |
 | static IR drop | 2.5% per rail | not run | | open |
 | DRC, LVS, routing | clean | not routed | | open |
 
@@ -55,11 +62,11 @@ self-checking testbench with coverage and mutants, unit tests of the limits
 that the bench cannot reach, the constraints of both modes, and the flow
 through placement with its floorplan and scan checks.
 
-Open: clock tree synthesis with the crossing-skew trim and the clk_east
-balance, routing, GDS, the full `signoff` run and the project's own
-sign-off scripts (scan shift simulation, four-state reset simulation,
-crossing skew, insertion delay and skew, SLVT share). The design is flat, so
-flat timing across a hierarchy does not apply.
+Open: routing, antennas, fill and GDS, the whole `signoff` run (`make
+signoff`, which also runs the project's own scripts), the clock figures on
+the routed database with extracted parasitics, hold at FF after routing,
+static IR drop, DRC and LVS, and the RTL freeze. The design is flat, so flat
+timing across a hierarchy does not apply.
 
 The locked limits give a planned size of 100,000 cells, twice the
 specification's 50,000, so signoff's size check would pass up to 150,000
@@ -88,7 +95,10 @@ floorplan and scan targets), and `signoff run --early` on the placed
 database.
 
 Other targets: `make bench`, `make cases` (regenerate `tests/cases` from
-the model), `make unit`, `make place`, `make -C flow synth cells TAPS=N`.
+the model), `make unit`, `make place`, `make -C flow synth cells TAPS=N`,
+`make -C flow cts`, and `make signoff`, which rebuilds the block from a
+clean checkout to GDS and runs `signoff run signoff/qsmp.toml` and
+`scripts/own_signoff.sh` (hours; outside CI).
 
 | folder | contents |
 |---|---|
