@@ -37,7 +37,8 @@ parasitics.
 | tracking loop | at most 14 core cycles | 12 | bench, loop_step | met in RTL |
 | setup clk_core, SS with OCV | 1.0 ns, placed within 50 ps | +162.7 ps | 04, placement | met at placement |
 | setup clk_div2 / clk_div4, SS | 2.0 / 4.0 ns | +305.0 / +318.2 ps | 04, placement | met at placement |
-| hold, FF | no violation | repaired at CTS; judged by signoff only after routing | 05 | open |
+| setup clk_core after the tree, SS | no violation | +6.9 ps, propagated clocks | 05, CTS | met at CTS |
+| hold, FF | no violation | -8.3 ps after repair at CTS, propagated clocks | 05, CTS | open |
 | placed cells | about 50,000 | 45,277 plus 16 macros | 04 | see runs/01 (TAPS = 4) |
 | starting utilization | 53% | 53.0% | 04 | met |
 | SLVT share | at most 25% | 0% | 04 | met at placement |
