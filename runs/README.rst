@@ -72,6 +72,16 @@ the clock trees of a stage at each corner.
      - not routed
      - 46,394 cells
      - tree figures within limits at both corners, 9 min 52 s
+   * - `06 <06_global_route.rst>`_
+     - 4
+     - global route, detailed route running
+     - +9.2
+     - 0
+     - met (20 ps margin)
+     - 0
+     - not finished
+     - 51,677 instances with taps
+     - no overflow; repair closed -53.5 ps on the ring transfer registers
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
