@@ -13,8 +13,9 @@ eight fakeregfile_128x64 histogram banks.
 ![placed layout](runs/placed.png)
 
 The block is **not signed off**. The layout has been taken through
-placement and clock tree synthesis, where every clock target is met; routing,
-the GDS and the whole `signoff` run are the next work.
+placement, clock tree synthesis, where every clock target is met, and global
+routing with no overflow; detailed routing, the GDS and the whole `signoff`
+run are the next work.
 
 ## Targets and results
 
@@ -48,6 +49,7 @@ parasitics.
 | clk_east at its port | balanced to the east registers | 15.9 ps from their mean (SS) | 05 | met at CTS |
 | scan chains | eight, balanced | 8 chains of 546 or 547, shift simulation passes | 05, own script | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own script | met |
+| global route | no overflow | 0 overflow, setup +9.2 ps at SS after repair | 06 | met at global route |
 | static IR drop | 2.5% per rail | not run | | open |
 | DRC, LVS, routing | clean | not routed | | open |
 
