@@ -49,7 +49,15 @@ endpoints), and repair closed it with 29 resizes and 10 buffers:
      -
      - 51,677 (taps and end caps included)
 
-Detailed routing was still converging when these figures were taken (1,280
-violations at 40% of its third pass). The routed database, the GDS and the
-whole sign-off run are the next records. Nothing here has extracted
-parasitics yet.
+Detailed routing was still converging when these figures were taken:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 13014.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1479.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1048.
+
+The routed database, the GDS and the whole sign-off run are the next
+records. Nothing here has extracted parasitics yet.
