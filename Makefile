@@ -55,8 +55,10 @@ layout:
 own-signoff:
 	scripts/own_signoff.sh $(RESULTS) build/signoff/qsmp/bench
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: layout
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES); status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	scripts/own_signoff.sh $(RESULTS) build/signoff/qsmp/bench || status=1; \
 	exit $$status
 

@@ -82,11 +82,24 @@ the clock trees of a stage at each corner.
      - not finished
      - 51,677 instances with taps
      - no overflow; repair closed -53.5 ps on the ring transfer registers
+   * - `07 <07_first_route.rst>`_
+     - 4
+     - GDS, sign-off
+     - +137.8
+     - 0
+     - -37.1 (shift)
+     - 0
+     - 0
+     - 6,613.8 (51,677 cells)
+     - sign-off fails on IR drop, shift hold, scan_out buffers and a crossing
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
 overflow. From run 05 on, the clocks are propagated, both corners are loaded
 in one session, and the overflow is the global router's once there is one.
+From run 07 on, the slack figures are the sign-off run's, setup at SS in
+functional mode and hold at the worst mode and corner, and DRC is the
+router's checker.
 
 .. image:: placed.png
 

@@ -118,6 +118,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after floorplan and stitched after global placement, so the RTL has the scan ports but no chains"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open only while the clock is low"
+
 # POWER
 
 # No [power] sources are listed yet. The grid's supply pins are the M8 and M9

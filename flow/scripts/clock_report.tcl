@@ -11,8 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(QSMP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 6_* $::env(QSMP_CLOCK_STAGE)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef $::env(RESULTS_DIR)/$::env(QSMP_CLOCK_STAGE).spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

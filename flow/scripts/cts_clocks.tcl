@@ -6,15 +6,64 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# DIVIDER GATES AND RING CLOCK MUX
+# DIVIDER GATES
 set root_buffer [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
 set root_net [[$root_buffer getFirstOutput] getNet]
+set ring_mux_pin ""
 foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst qsmp_root_pin]
   if {$property == "NULL"} continue
-  [$inst findITerm [$property getValue]] connect $root_net
-  utl::info FLW 984 "[$inst getName] joined to [$root_net getName]"
+  set iterm [$inst findITerm [$property getValue]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $root_net
+    utl::info FLW 984 "[$inst getName] joined to [$root_net getName]"
+  } else {
+    set ring_mux_pin $iterm
+  }
 }
+estimate_parasitics -placement
+
+# RING CLOCK MUX
+# In shift mode the ring registers take clk_core through the mux and the
+# ring tree, which is much shallower than the clk_core tree. With scan_mode
+# held high for the moment, the mux input is tried on each clk_core tree net
+# above the leaves and stays on the one that brings the ring registers
+# nearest the clk_core registers' mean.
+set sinks [domain_sinks]
+set slow [lindex [sta::scenes] 0]
+proc mean_arrival {pins clock corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [middle [dict get [clock_arrivals $pin] $clock $corner]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set core_mean [mean_arrival [dict get $sinks clk_core] clk_core $slow]
+set ring_sinks [dict get $sinks clk_ring]
+set candidates [list $root_net]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+    set net [[$inst getFirstOutput] getNet]
+    if {[string match *clk_core* [$net getName]]} {
+      lappend candidates $net
+    }
+  }
+}
+set_case_analysis 1 [get_ports scan_mode]
+set best_error ""
+foreach net $candidates {
+  $ring_mux_pin connect $net
+  sta::worst_slack_cmd max
+  set error [expr {[mean_arrival $ring_sinks clk_core $slow] - $core_mean}]
+  if {$best_error == "" || abs($error) < abs($best_error)} {
+    set best_net $net
+    set best_error $error
+  }
+}
+$ring_mux_pin connect $best_net
+set_case_analysis 0 [get_ports scan_mode]
+utl::info FLW 994 [format "Ring clock mux joined to %s, %+.1f ps from the clk_core mean in shift mode" \
+  [$best_net getName] $best_error]
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
@@ -53,10 +102,13 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
+  # The macro's path in the new names would read as hierarchy, so every
+  # other character becomes an underscore.
   set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
-  set macro_net [odb::dbNet_create $block "[$leaf_buffer getName]_[$inst getName]"]
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ macro_name
+  set macro_net [odb::dbNet_create $block "clknet_macro_$macro_name"]
   $macro_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_[$inst getName]"]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$macro_name"]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect [input_net $leaf_buffer]

@@ -69,3 +69,38 @@ foreach iterm [$forward_net getITerms] {
     }
   }
 }
+
+# SCAN OUTPUT BUFFERS
+# Stitching joined each scan_out port to the last flop's output, which also
+# feeds logic, after the flow had buffered the ports. Such a port gets a
+# buffer of its own beside the pin.
+set port_buffer [[ord::get_db] findMaster $::env(QSMP_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr logic
+    }
+  }
+  if {!$logic} continue
+  regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_buffer"]
+  set scan_port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $scan_port_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $scan_port_net
+    }
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 995 "[$bterm getName] buffered by [$buffer getName]"
+}
+global_connect

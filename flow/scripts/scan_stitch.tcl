@@ -31,8 +31,10 @@ proc port_net {name} {
 }
 
 # SCAN FLOPS BY CLOCK DOMAIN
-# Each flop takes the first of its clocks by name. The order of the domains is
-# clk_core, clk_div2, clk_div4, clk_ring.
+# Each flop takes the first of its clocks by name. The ring domain comes
+# second, so that it lies inside a chain. The scan ports are timed on
+# clk_core, and a chain that ended on a ring flop made scan_out an
+# asynchronous crossing in functional mode.
 set domains [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
   set clocks {}
@@ -45,11 +47,18 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
   dict lappend domains [lindex [lsort $clocks] 0] [sta::sta_to_db_inst $cell]
 }
 
+foreach domain [dict keys $domains] {
+  if {$domain ni {clk_core clk_ring clk_div2 clk_div4}} {
+    utl::error FLW 944 "Scan flops on $domain have no place in the chain order"
+  }
+}
+
 # LOCATION ORDER
 # Within a domain the flops run up and down columns from west to east, so
 # that neighbours in a chain are neighbours on the die.
 set order {}
-foreach domain [lsort [dict keys $domains]] {
+foreach domain {clk_core clk_ring clk_div2 clk_div4} {
+  if {![dict exists $domains $domain]} continue
   set keyed {}
   foreach inst [dict get $domains $domain] {
     lassign [location $inst] x y
