@@ -683,6 +683,11 @@ area:
    core        = 182.52 x 90.18 um (rows of 0.27 um, sites of 0.054 um)
    die         = core + 1.08 um on every side            = 184.68 x 92.34 um
 
+These figures come from the synthesized netlist of the frozen RTL (see "RTL
+freeze" below). The outline is fixed as DIE_AREA and CORE_AREA in the flow
+configuration, and the floorplan step stops if a later netlist would start
+more than two points away from 53% in it.
+
 The data flows west to east, and the floorplan follows it.
 
 - West band (0 to 15% of the width): the ADC pins along the middle of the
@@ -721,10 +726,13 @@ Power grid
 ----------
 
 VDD and VSS run on M1 and M2 rails, M5 straps (0.12 um at a 5.4 um pitch),
-M6 straps (0.288 um at 5.4 um), and a mesh on M8 and M9 (1.6 um at 21.6 um)
+M6 straps (0.288 um at 5.4 um), and a mesh on M8 and M9 (1.6 um at 10.8 um)
 that forms the block's supply pins. M6 reaches M8 through M7 landing straps
-of 0.544 um under each M9 strap, which take about 5% of the M7 tracks. Each
-macro gets M5 straps at 2.7 um across its M4 supply bars.
+of 0.544 um under each M9 strap, which take about 10% of the M7 tracks. Each
+macro gets M5 straps at 2.7 um across its M4 supply bars. The first routed
+layout had the upper straps at 21.6 um, and its static drop was 4.9% (VDD)
+and 5.3% (VSS) over the coefficient tables, which draw most of the power, so
+the pitch was halved.
 
 By estimate the macros take 28 mW (1.5 mW a table, 2.0 mW a bank) and the
 logic about as much, close to 3 W/mm2 over the 0.0165 mm2 core. The static
@@ -755,10 +763,23 @@ The clock generator's flops, both reset synchronizers and the first stage of
 each of the eleven two-flop synchronizers stay out of the chains, so no chain
 ends on a synchronizer's first stage. The domains hold 1,726 (clk_core),
 1,712 (clk_div2), 589 (clk_div4) and 343 (clk_ring) flops, so chains kept
-inside one domain could not be balanced. Three chains cross one domain
-boundary each, through a DLLx1 lockup latch clocked by the launching tree.
+inside one domain could not be balanced. The chains take the domains in the
+order clk_core, clk_ring, clk_div2, clk_div4, so the ring domain lies inside
+a chain. A chain that ended on a ring flop would make its scan_out, which is
+timed on clk_core, an asynchronous crossing in functional mode. Three chains
+cross one domain boundary each, through a DLLx1 lockup latch clocked by the
+launching tree, and each scan_out port has a buffer of its own beside the pin.
 The SDFH scan flops have only QN, so the chains invert. The divider gates take
 scan_mode on their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 026c43a, which every layout run from
+run 04 on was built from. The outline above is derived from its synthesized
+netlist. A later change to rtl/ needs a reason from a report, a review
+finding or a failing test, and the commit that makes it names that reason.
+The macro models and the testbench are not part of the freeze.
 
 Sign-off
 --------

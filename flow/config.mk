@@ -35,10 +35,13 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # FLOORPLAN
-# The core is sized in floorplan_size.tcl from the synthesized area.
+# The outline is fixed at RTL freeze, from the synthesized standard-cell and
+# macro area at 53% starting utilization, 2:1, a 1.08 um margin. Synthesis
+# of later RTL is held to it by floorplan_size.tcl and check_floorplan.py.
+export DIE_AREA = 0 0 184.680 92.340
+export CORE_AREA = 1.080 1.080 183.600 91.260
 export QSMP_START_UTILIZATION = 0.53
 export QSMP_DIE_ASPECT = 2.0
-export QSMP_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/scan_replace.tcl
 export IO_CONSTRAINTS = $(QSMP_SCRIPTS)/pins.tcl
