@@ -73,7 +73,9 @@ foreach iterm [$forward_net getITerms] {
 # SCAN OUTPUT BUFFERS
 # Stitching joined each scan_out port to the last flop's output, which also
 # feeds logic, after the flow had buffered the ports. Such a port gets a
-# buffer of its own beside the pin.
+# buffer of its own beside the pin. The port keeps its net and the flop and
+# its loads move to a new one, because a net that keeps the port's name
+# would merge with the port in the written netlist.
 set port_buffer [[ord::get_db] findMaster $::env(QSMP_PORT_BUFFER)]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
@@ -87,14 +89,16 @@ foreach bterm [$block getBTerms] {
   if {!$logic} continue
   regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
   set buffer [odb::dbInst_create $block $port_buffer "${name}_buffer"]
-  set scan_port_net [odb::dbNet_create $block "${name}_port"]
-  $bterm disconnect
-  $bterm connect $scan_port_net
+  set chain_net [odb::dbNet_create $block "${name}_chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $net
+      $iterm connect $chain_net
     } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $scan_port_net
+      $iterm connect $net
     }
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
