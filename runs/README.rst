@@ -92,6 +92,26 @@ the clock trees of a stage at each corner.
      - 0
      - 6,613.8 (51,677 cells)
      - sign-off fails on IR drop, shift hold, scan_out buffers and a crossing
+   * - `08 <08_clean_checkout.rst>`_
+     - 4
+     - ``make signoff`` from a clean checkout
+     - +142.9
+     - 0
+     - +1.4 (shift, FF)
+     - 0
+     - 0
+     - 6,591.3 (51,293 cells)
+     - 24 checks pass; equiv, rtl and structure fail on the scan_out[7] net
+   * - `09 <09_signoff_pass.rst>`_
+     - 4
+     - ``make signoff`` from a clean checkout
+     - +144.4
+     - 0
+     - +1.2 (shift, FF)
+     - 0
+     - 0
+     - 6,591.3 (51,293 cells)
+     - SIGNOFF PASS, own scripts 7 of 7, 1 h 55 min
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -101,7 +121,14 @@ From run 07 on, the slack figures are the sign-off run's, setup at SS in
 functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
+run 09, against which later runs are compared.
+
 .. image:: placed.png
 
 The picture shows run 04 after detailed placement, coloured by top-level
 instance, with the macros in grey.
+
+.. image:: routed.png
+
+The routed picture is the GDS of run 09.

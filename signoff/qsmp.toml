@@ -125,6 +125,6 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 # POWER
 
-# No [power] sources are listed yet. The grid's supply pins are the M8 and M9
-# mesh over the whole block, so until the feed points above the block are
-# placed, the drop is fed over every mesh wire and reads low.
+# No [power] sources are listed. The grid's supply pins are the M8 and M9
+# mesh over the whole block and no bump positions are known, so the drop is
+# fed over every M9 pin shape of each rail.

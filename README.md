@@ -10,71 +10,83 @@ Toeplitz extractor for the key-delivery interface. It is built flat in ASAP7
 as one level named `qsmp`, with eight fakeram7_64x21 coefficient tables and
 eight fakeregfile_128x64 histogram banks.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The block is **not signed off**. The layout has been taken through
-placement, clock tree synthesis, where every clock target is met, and global
-routing with no overflow; detailed routing, the GDS and the whole `signoff`
-run are the next work.
+The block is **signed off**: `make signoff` from a clean checkout of commit
+d0a509c rebuilt it from the RTL to GDS and ended in `SIGNOFF PASS qsmp: 27
+passed` (lock, frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge), and the project's own scripts passed 7 of 7. That is run
+09 in [runs/](runs/README.rst). The RTL is frozen at the state of commit
+026c43a, and the outline (184.68 by 92.34 um) is fixed in the flow.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit 026c43a (the RTL is
-unchanged since). Function figures are from `make function` (signoff's
-bench, coverage and mutants checks) at commit a534aff; placement figures from
-run 04 in [runs/](runs/README.rst), with ideal clocks; clock figures from run
-05 (commit 8f76ca4) measured by the project's scripts in
-[scripts/](scripts/README.rst) on its CTS database, with placement
-parasitics.
+Figures come from run 09 (`make signoff` at commit d0a509c, 1 h 55 min at
+8 threads): signoff's report for the checks it makes, and the project's own
+scripts in [scripts/](scripts/README.rst) for the rest, on the final
+database with the flow's SPEF.
 
-| target | specification | measured | run | state |
+| target | specification | measured | source | state |
 |---|---|---|---|---|
-| raw throughput | 8000 Mb/s | 8000 Mb/s (bench_raw_mbps) | bench, workload | met |
-| extracted throughput | 4800 Mb/s | 4800 Mb/s (bench_out_mbps) | bench, workload | met |
-| bench | every run passes | 12 of 12 | bench | met |
-| coverage | 90% lines and branches | 98.2% lines, 96.6% branches | coverage | met |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | mutants | met |
-| fixed latency | at most 24 core cycles, identical | K = 10: 21 or 22 core cycles for every block | bench, all runs | met in RTL |
-| tracking loop | at most 14 core cycles | 12 | bench, loop_step | met in RTL |
-| setup clk_core, SS with OCV | 1.0 ns, placed within 50 ps | +162.7 ps | 04, placement | met at placement |
-| setup clk_div2 / clk_div4, SS | 2.0 / 4.0 ns | +305.0 / +318.2 ps | 04, placement | met at placement |
-| setup clk_core after the tree, SS | no violation | +6.9 ps, propagated clocks | 05, CTS | met at CTS |
-| hold, FF | no violation | -8.3 ps after repair at CTS, propagated clocks | 05, CTS | open |
-| placed cells | about 50,000 | 45,277 plus 16 macros | 04 | see runs/01 (TAPS = 4) |
-| starting utilization | 53% | 53.0% | 04 | met |
-| SLVT share | at most 25% | 0% | 04 | met at placement |
-| insertion delay | 350 ps clk_core, 420 ps divided | 308 / 316 / 346 ps (clk_core / clk_div2 / clk_div4, SS) | 05, own script | met at CTS |
-| skew in each domain | 80 ps | 42.8 / 31.3 / 66.0 ps (SS) | 05, own script | met at CTS |
-| crossing skew | 80 ps (trim target 40 ps) | 31.1 ps worst (FF, clk_core to clk_div4) | 05, own script | met at CTS |
-| clk_east at its port | balanced to the east registers | 15.9 ps from their mean (SS) | 05 | met at CTS |
-| scan chains | eight, balanced | 8 chains of 546 or 547, shift simulation passes | 05, own script | met |
-| reset, four-state | no control output unknown | none in 8,000 cycles from all X | own script | met |
-| global route | no overflow | 0 overflow, setup +9.2 ps at SS after repair | 06 | met at global route |
-| static IR drop | 2.5% per rail | not run | | open |
-| DRC, LVS, routing | clean | not routed | | open |
+| raw throughput | 8000 Mb/s | 8000 Mb/s (bench_raw_mbps) | signoff bench, workload | met |
+| extracted throughput | 4800 Mb/s | 4800 Mb/s (bench_out_mbps) | signoff bench, workload | met |
+| bench | every run passes | 12 of 12, and 12 of 12 on the final netlist from 3 random starts and all ones | signoff bench, gatesim | met |
+| coverage | 90% lines and branches | 98.2% lines, 96.6% branches | signoff coverage | met |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | signoff mutants | met |
+| equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
+| fixed latency | at most 24 core cycles, identical | K = 10: 21 or 22 core cycles for every block | own check_latency | met |
+| tracking loop | at most 14 core cycles | 12 | own check_latency | met |
+| setup, 1.0 GHz, SS with OCV | no violation | +144.4 ps (func), +715.9 ps (shift) | signoff slack | met |
+| hold, every corner | no violation | +11.9 ps (func, FF), +1.2 ps (shift, FF) | signoff slack | met |
+| placed cells | about 50,000 | 51,293 plus 16 macros | signoff placement | met |
+| starting utilization | 53% | 53.0% from synthesis, 54.1% placed, 57.3% final | own check_floorplan, signoff | met |
+| SLVT share | at most 25% | 0.16% | own check_slvt | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 256.7 / 249.4 / 279.5 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 28.9 / 15.9 / 49.2 / 4.6 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 21.2 ps worst (FF, clk_core to clk_div4) | own check_crossing_skew | met |
+| clk_east at its port | balanced to the east registers | +14.1 ps from their mean (SS), +3.1 ps (FF) | flow clock report | met |
+| port register skew | signoff's bars | 19.4 ps worst | signoff clocks | met |
+| clock slew | 60 ps at TT | 24.2 ps | signoff clocks | met |
+| scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
+| reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
+| static IR drop | 2.5% per rail | 2.22% VDD, 2.39% VSS | signoff ir | met |
+| routing | M1 to M7, no violation | 0 violations, 236,249 um | signoff routing | met |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
+| power | estimate | 71.9 mW at TT, 62.3 mW of it in the macros | signoff power | reported |
 
-Every check that `signoff` has nothing to judge yet stands in
-[signoff/pending](signoff/pending) with its reason.
+[signoff/pending](signoff/pending) holds one row of the project's own,
+described below, and no row of signoff's.
 
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table
 with findings R1 to R14 and C1 to C6 ([doc/design_review.rst](doc/design_review.rst)),
-the full RTL at TAPS = 4, the reference model and its cases, the
-self-checking testbench with coverage and mutants, unit tests of the limits
-that the bench cannot reach, the constraints of both modes, and the flow
-through placement with its floorplan and scan checks.
+the full RTL at TAPS = 4 and its freeze, the reference model and its cases,
+the self-checking testbench with coverage and mutants in CI, unit tests of
+the limits that the bench cannot reach, the constraints of both modes, the
+flow from synthesis to GDS with its floorplan, grid, scan, clock-tree and
+repair scripts, and the whole sign-off with the project's own scripts
+(run 09).
 
-Open: routing, antennas, fill and GDS, the whole `signoff` run (`make
-signoff`, which also runs the project's own scripts), the clock figures on
-the routed database with extracted parasitics, hold at FF after routing,
-static IR drop, DRC and LVS, and the RTL freeze. The design is flat, so flat
-timing across a hierarchy does not apply.
+The design is flat, so flat timing across a hierarchy does not apply.
 
-The locked limits give a planned size of 100,000 cells, twice the
-specification's 50,000, so signoff's size check would pass up to 150,000
-synthesized cells. That misstatement is listed in signoff/pending; the
-synthesized count is 48,096.
+Open and weak points:
+
+- The locked limits give a planned size of 100,000 cells, twice the
+  specification's 50,000, so signoff's size check would pass up to 150,000
+  synthesized cells. That misstatement stands in signoff/pending as
+  `planned-cells`; the synthesized count is 48,096.
+- Hold in shift mode at FF keeps only 1.2 ps on the ring inputs, because the
+  flow repairs hold with both corners loaded (runs/09).
+- Static IR drop is fed over every M9 pin shape, since no bump positions are
+  known, and VSS reads 0.11 points under the limit.
+- The clock slew script measures nothing, because the SDC sets no clock-path
+  transition limit, and the clock scripts read one SPEF at both corners.
+- Three control mutants survive (a histogram bank's read enable forced on,
+  twice, and the clk_div2 port's acknowledge clear). The test plan argues
+  that they change no output, by reading and by running, not by proof.
+- The Booth and carry-save rows are written out twice, in qsmp_lane and
+  qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
 ## Tools
 
@@ -101,7 +113,8 @@ Other targets: `make bench`, `make cases` (regenerate `tests/cases` from
 the model), `make unit`, `make place`, `make -C flow synth cells TAPS=N`,
 `make -C flow cts`, and `make signoff`, which rebuilds the block from a
 clean checkout to GDS and runs `signoff run signoff/qsmp.toml` and
-`scripts/own_signoff.sh` (hours; outside CI).
+`scripts/own_signoff.sh` (about two hours at 8 threads and 17 GB; outside
+CI). `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 | folder | contents |
 |---|---|
