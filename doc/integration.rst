@@ -8,9 +8,10 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-The figures below come from run 11 (``make signoff`` from a clean clone of
-commit 014c63c, SIGNOFF PASS), whose record is "Run 11: sign-off of the
-closure" in runs/.
+The figures below come from run 12, the sign-off of release 1.0 (``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ad9d801,
+SIGNOFF PASS), whose record is "Run 12: release 1.0" in runs/. Run 12
+reproduced run 11 exactly, so its figures are also run 11's.
 
 .. image:: ../runs/layout.png
    :width: 600
@@ -49,7 +50,7 @@ clk_ring.
 Port delays are counted from each clock's mean arrival at the block's own
 registers, not from the clock pin. For the ADC this means that the ADC's
 launching clock must be balanced to clk_core as it arrives inside the block.
-In run 11 that arrival was, from the clk_core pin:
+In run 12 that arrival was, from the clk_core pin:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,7 @@ on clk_east and the data keeping their relative delay across the channel, so
 clk_east must be routed with east_* as one matched bundle.
 
 clk_east is balanced at its pin to the mean clk_div2 arrival at the 82 east
-registers, +5.3 ps at SS and +1.3 ps at FF in run 11. Its latency from the
+registers, +5.3 ps at SS and +1.3 ps at FF in run 12. Its latency from the
 clk_core pin was 228.7 ps at SS and 137.0 ps at FF. In func mode every
 output met setup with at least +344.1 ps at SS (+701.1 ps on the east
 outputs) and hold with at least +32.2 ps at FF.
@@ -141,6 +142,11 @@ either order. Afterwards each reset can be applied alone. A ring reset leaves
 the registers of the other domains as they are, and a core reset leaves the
 ring node running and refuses ring accesses to the core domains until it
 ends.
+
+In scan mode every domain runs on clk_core, so both resets must be held low
+together for at least 120 clk_core cycles, whatever the tester's clock
+period. The testbench applies exactly that in its scan segment, and shorter
+resets in scan mode were not simulated.
 
 After a core reset the histogram banks are cleared for 128 clk_div4 cycles
 (512 ns). No block is delivered before the first min-entropy window has
@@ -190,7 +196,7 @@ at most. With scan_mode high both divider gates pass every clk_core edge and
 the ring node runs on clk_core, so clk_ring is not needed and clk_east follows
 clk_core. The shift constraints give the tester 40% of the 10 ns period at
 each end (4.0 ns input and output delay on every port). The shift simulation
-of run 11 held both resets high and found no wrong sample in any chain.
+of run 12 held both resets high and found no wrong sample in any chain.
 
 The divider flops, both reset synchronizers and the first stage of each of
 the eleven two-flop synchronizers are outside the chains. Capture with
@@ -475,7 +481,7 @@ The figures that rest on them are estimates.
    :header-rows: 1
 
    * - figure
-     - run 11
+     - run 12
      - rests on
    * - power
      - 71.9 mW at TT on the workload run, 62.3 mW of it in the macros
@@ -546,7 +552,7 @@ clock-to-output figure at the ports with flat timing of the final netlist
 and SPEF at the same corner, and fails a model that differs by more than
 5 ps. The model reads its output driver's table at the port load but leaves
 out the port's own wire, which moves a clock-to-output by up to about 3 ps.
-In run 11 the worst difference was 1.8 ps (func SS). Integration should note
+In run 12 the worst difference was 1.8 ps (func SS). Integration should note
 these limits of the models:
 
 - The models carry no OCV derate. The chip applies the 5% derate and the
@@ -564,7 +570,7 @@ these limits of the models:
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 11 the 480 such drivers were all
+if one of them drives a load. In run 12 the 480 such drivers were all
 outputs of the clock tree's dummy loads, which drive nothing.
 
 The layout picture above is made by ``make -C flow layout_picture`` from the

@@ -138,7 +138,9 @@ The ADC drives adc_data and adc_valid with 0.4 ns of input delay against
 clk_core. The receiver on the east side captures east_* with clk_east. The
 east outputs have a budget of 1.0 ns against clk_div2 at the east registers.
 clk_east is clk_div2 itself, so the receiver never needs to know which
-clk_core edges are clk_div2 edges.
+clk_core edges are clk_div2 edges. Because the gate passes the high phase of
+one clk_core cycle in two, clk_east is high for 0.5 ns and low for 1.5 ns
+(25% duty cycle), and only its rising edge may be used.
 
 Clocks
 ------
@@ -662,3 +664,13 @@ handshake.
 The minimum length of rst_ring_n low is 80 ns, four clk_ring cycles. A packet
 may start at the first clk_ring edge after the ring domain leaves reset,
 provided ring_in_valid was low at an edge before it.
+
+Resets in scan mode
+~~~~~~~~~~~~~~~~~~~
+
+With scan_mode high every domain runs on clk_core, so the lengths above,
+which count clk_div4 and clk_ring cycles, become clk_core cycles, and a slow
+tester clock makes 100 ns too short. In scan mode both resets must be held
+low together for at least 120 clk_core cycles. That is the length that the
+testbench applies in its scan segment; shorter resets in scan mode were not
+simulated.

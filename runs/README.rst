@@ -135,6 +135,16 @@ the layout with ``make -C flow hold_report``.
      - 0
      - 6,836.6 (53,620 cells)
      - SIGNOFF PASS, own scripts 8 of 8, views built and read back, 2 h 12 min
+   * - `12 <12_release.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+     - +138.4
+     - 0
+     - +23.3 (shift, FF)
+     - 0
+     - 0
+     - 6,836.6 (53,620 cells)
+     - release 1.0: SIGNOFF PASS under the release bars, rebuilt and record pass, own scripts 8 of 8, run 11 reproduced exactly, 2 h 24 min
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -145,8 +155,10 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 11, against which later runs are compared. ``crossing_skew.rpt`` is the
-crossing-skew report of run 11, a hand-off item.
+run 11, against which later runs are compared; run 12's record check passed
+against it. ``crossing_skew.rpt`` is the crossing-skew report of the release
+run (run 12, byte-identical to run 11's), a hand-off item. ``layout.png`` is
+run 12's final layout, again identical to run 11's.
 
 .. image:: placed.png
 

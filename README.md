@@ -12,23 +12,21 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 11, drawn by `make -C flow
-layout_picture` with the standard cells coloured by unit, the macros white,
+The picture is the final layout of run 12 (release 1.0), drawn by `make -C
+flow layout_picture` with the standard cells coloured by unit, the macros white,
 the pins marked by side and the supply mesh left out.
 
-The block is **signed off**: `make signoff` from a clean checkout of commit
-014c63c rebuilt it from the RTL to GDS, built and checked the hand-off views,
-and ended in `SIGNOFF PASS qsmp: 27 passed` (lock, frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge there; lock passes in the
-project folder), and the project's own scripts passed 8 of 8. That is run 11
-in [runs/](runs/README.rst), and every figure below comes from it unless a
-row says otherwise. The RTL is frozen at the state of commit 026c43a, and the
-outline (184.68 by 92.34 um) is a goal of the locked limits.
-
-Release 1.0 has not been cut yet: the committed views in `views/` come from
-run 11, and the release is a clean-checkout `make signoff
-SIGNOFF_ARGS=--release` of a commit that carries them, which is still to be
-run.
+The block is **signed off and released as 1.0**: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit ad9d801 rebuilt it
+from the RTL to GDS, built and checked the hand-off views, and ended in
+`SIGNOFF PASS qsmp: 29 passed` under the release bars (lock, frozen,
+antenna, levels and faults had nothing to judge there; lock passes in the
+project folder), with rebuilt proving the committed views equal to the
+built ones, and the project's own scripts passed 8 of 8. That is run 12 in
+[runs/](runs/README.rst). It reproduced run 11 exactly, and every figure
+below comes from it unless a row says otherwise. The RTL is frozen at the
+state of commit 026c43a, and the outline (184.68 by 92.34 um) is a goal of
+the locked limits.
 
 ## Targets and results
 
@@ -65,6 +63,51 @@ typical-only models, to which sign-off adds the locked per-macro figures
 | hand-off views | read back; models within 5 ps of flat timing | worst model difference 1.8 ps (func SS); LEF, Liberty, netlist and SPEF read back | make views | met |
 | power | estimate | 71.9 mW at TT, 62.3 mW of it in the macros | signoff power | reported (estimate) |
 
+## Release 1.0
+
+Release 1.0 is the state of commit ad9d801, signed off by run 12: `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean clone of that
+commit, with an empty HOME, ended in `SIGNOFF PASS qsmp: 29 passed`
+under the release bars, and `scripts/own_signoff.sh` passed 8 of 8. The
+commit that carries this section adds the run's record and changes only
+documents (this README, the run table, and the interface and integration
+notes, which now state clk_east's duty cycle and the minimum reset length in
+scan mode); no file that the build or sign-off reads has changed since
+ad9d801.
+
+Run 12 reproduced run 11 exactly: at 8 threads every result of the flow,
+from the synthesized netlist to the final database, has run 11's checksum
+(the GDS and SPEF differ only in their date stamps), and the views built
+from it equal the committed ones, so rebuilt passes with no entry
+differing.
+
+The release contains:
+
+| item | where |
+|---|---|
+| RTL, frozen at commit 026c43a | rtl/, design.json |
+| constraints of the func and shift modes | constraints/ |
+| flow, from RTL to GDS and views | flow/, Makefile |
+| LEF abstract and Liberty models (func SS, TT, FF; shift SS, FF) | views/, equal to those `make views` builds |
+| GDS, netlists with and without physical cells, SPEF, SDCs as integration reads them | built by `make views` into build/views/ (not committed) |
+| integration notes | doc/integration.rst |
+| specification, interface, test plan, review table | doc/ |
+| crossing-skew script and its report from run 12 | scripts/check_crossing_skew.py, runs/crossing_skew.rpt |
+| run record and figures | runs/12_release.rst, runs/signoff.csv |
+
+What stays open or estimated in release 1.0:
+
+- Power (71.9 mW at TT) and static IR drop (1.74% VDD, 1.88% VSS) are
+  estimates on the macros' abstract, typical-only models, with their power
+  counted about twice, and the drop fed over every M9 pin shape.
+- Timing of paths through the macros uses their typical view at every
+  corner, derated by 10%.
+- The timing models carry no OCV derate and give clock-to-output for the
+  late side only.
+- Three control mutants survive (see below).
+- The placed count is 53,620, 7% over "about 50,000".
+- Capture with scan_en low was neither simulated nor run through ATPG.
+
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table
@@ -74,18 +117,17 @@ coverage and mutants in CI, unit tests of the limits that the bench cannot
 reach, the constraints of both modes with a clock-path transition limit,
 the flow from synthesis to GDS with its floorplan, grid, scan, clock-tree,
 per-mode hold repair and report scripts, the whole sign-off with the
-project's own scripts (run 11), the hand-off views (`make views`, committed
-LEF and Liberty under `views/`) and the integration notes
-([doc/integration.rst](doc/integration.rst)). There is no signoff/pending
+project's own scripts (runs 11 and 12), the hand-off views (`make views`, committed
+LEF and Liberty under `views/`), the integration notes
+([doc/integration.rst](doc/integration.rst)) and release 1.0 (run 12). There is no signoff/pending
 file: no check is open. The crossing-skew script
 (`scripts/check_crossing_skew.py`) is a hand-off item, and its report from
-run 11 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
+the release run is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- Release 1.0 is not cut yet (see above).
 - Three control mutants survive (a histogram bank's read enable forced on,
   twice, and the clk_div2 port's acknowledge clear). The test plan argues
   that they change no port, so no port-level bench can catch them; that rests
