@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place cts route eco hold_report final ci cells timing clocks picture routed_picture check clean orfs-%
+.PHONY: synth floorplan place cts route eco hold_report stage_cells hold_cells final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -46,8 +46,11 @@ cts:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' cts
 	$(MAKE) --no-print-directory clocks CLOCK_STAGE=4_cts
 
+# The global route stage's own repair would take hold with both corners
+# loaded, so its hold margin is set out of reach and hold is left to the
+# eco that follows.
 route:
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' grt
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' HOLD_SLACK_MARGIN=-1000 grt
 	$(MAKE) --no-print-directory eco
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' route
 
@@ -82,6 +85,19 @@ hold_report:
 	cat $(addprefix $(BUILD)/reports/asap7/qsmp/base/hold_,$(addsuffix .rpt,func_SS func_TT func_FF shift_SS shift_TT shift_FF)) \
 		> $(BUILD)/reports/asap7/qsmp/base/hold_all.rpt
 	cat $(BUILD)/reports/asap7/qsmp/base/hold_all.rpt
+
+# Cells that the layout adds to the synthesized netlist, stage by stage, and
+# the final hold cells classed by the endpoints they serve
+stage_cells:
+	openroad -python -exit $(ROOT)/flow/scripts/stage_cells.py $(RESULTS) $(BUILD)/reports/asap7/qsmp/base/stage_cells.rpt
+
+hold_cells:
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells_$${mode} \
+			QSMP_HOLD_MODE=$$mode QSMP_HOLD_CORNER=FF QSMP_HOLD_STAGE=6_final \
+			QSMP_ECO_WORK=$(ECO_WORK) NUM_CORES=4 > /dev/null & \
+	done; wait
+	cat $(BUILD)/reports/asap7/qsmp/base/hold_cells_func_FF.rpt $(BUILD)/reports/asap7/qsmp/base/hold_cells_shift_FF.rpt
 
 # VSS drop with only the macros drawing current, on the grid stage
 DROP_ODB ?= $(RESULTS)/2_4_floorplan_pdn.odb

@@ -67,10 +67,13 @@ export POST_GLOBAL_PLACE_TCL = $(QSMP_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(QSMP_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
-# The hold repair ahead of detailed routing reads global-route estimates,
-# which put run 09's worst functional hold path at FF 8 ps above its
-# extracted value, so it works to a wider margin.
-export QSMP_ECO_HOLD_MARGIN = 30
+# Hold is repaired once, ahead of detailed routing, on global-route
+# estimates. On run 12's repaired endpoints at FF those read 1.4 ps above
+# the extracted slack on average and 6 ps at the 99th percentile, so the
+# repair works to 20 + 6 ps. The repair cells are offered slowest first,
+# each with the FF delay of the next smaller one (eco_hold.tcl).
+export QSMP_ECO_HOLD_MARGIN = 26
+export QSMP_HOLD_CELLS = HB4xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 25 HB2xp67_ASAP7_75t_R 16 HB1xp67_ASAP7_75t_R 0
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -78,12 +81,18 @@ export TNS_END_PERCENT = 100
 # finished in cts_post.tcl (macro leaves, clk_east, crossing trim), ahead of
 # the repair that the stage would otherwise run before them.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The builder's dummy loads (480 in run 12) even out the leaf loads by a few
+# ps of skew, against a skew target of 80 ps, and cost clock power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export PRE_CTS_TCL = $(QSMP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(QSMP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export QSMP_SDC = $(SDC_FILE)
 export QSMP_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export QSMP_MACRO_BUFFER = BUFx16f_ASAP7_75t_L
+# Macros are clocked up to this far ahead of their domain's latest register
+# at SS, which keeps them inside the 80 ps skew target with room for routing.
+export QSMP_MACRO_ADVANCE = 65
 export QSMP_FORWARD_BUFFER = BUFx4f_ASAP7_75t_L
 export QSMP_DELAY_CELL = BUFx2_ASAP7_75t_R
 export QSMP_CROSSING_TARGET = 25

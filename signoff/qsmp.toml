@@ -129,6 +129,21 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # mesh over the whole block and no bump positions are known, so the drop is
 # fed over every M9 pin shape of each rail.
 
+# RELEASE 1.1
+# Hold repair and the clock tree took 53,620 placed cells, 6,836.65 um2 and
+# 71.894 mW in release 1.0. These bound the release that recovers them.
+[[goal]]
+figure = "placed_cells"
+max = 51000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6836.64
+
+[[goal]]
+figure = "power_mw"
+max = 71.893
+
 # HAND-OFF VIEWS
 # make views writes them from the final database; the committed copies come
 # from run 11's layout.

@@ -23,6 +23,42 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# CLK_CORE TRUNK
+# The root buffer sits at the clk_core pin on the south edge, 45 um below
+# the tree's first buffer and the divider gates, and that one net gave the
+# div2 gate 58.7 ps of clock transition at SS. A second strong buffer at
+# the centre of the net's loads drives them over short wires, and every
+# branch takes its delay alike.
+set load_x 0
+set load_y 0
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lappend loads $iterm
+  lassign [pin_location $iterm] x y
+  incr load_x $x
+  incr load_y $y
+}
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(QSMP_ROOT_BUFFER)] clk_core_trunk_buffer]
+set trunk_net [odb::dbNet_create $block clk_core_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+foreach iterm [$trunk getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $root_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $trunk_net
+  }
+}
+$trunk setLocation [expr {$load_x / [llength $loads]}] [expr {$load_y / [llength $loads]}]
+$trunk setPlacementStatus PLACED
+set root_net $trunk_net
+utl::info FLW 996 "[$trunk getName] drives [llength $loads] clock pins from [lmap value [$trunk getLocation] {ord::dbu_to_microns $value}]"
+estimate_parasitics -placement
+
 # RING CLOCK MUX
 # In shift mode the ring registers take clk_core through the mux and the
 # ring tree, which is much shallower than the clk_core tree. With scan_mode
@@ -67,10 +103,15 @@ utl::info FLW 994 [format "Ring clock mux joined to %s, %+.1f ps from the clk_co
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
-# A macro gets a leaf buffer of its own beside its clock pins, fed from the
-# net above the leaf buffer of its nearest register, so that it is clocked at
-# the depth of its domain's registers. On a leaf net of registers the macro
-# pins (up to 20 fF for the two of a register file) came 80 ps late.
+# A macro gets a buffer of its own beside its clock pins, fed from a net
+# above the leaf buffer of its nearest register, because on a leaf net the
+# macro pins (up to 20 fF for the two of a register file) came 80 ps late.
+# The macro inputs need 50 ps of hold, so the buffer moves one level further
+# up where that keeps the macro within QSMP_MACRO_ADVANCE of its domain's
+# latest register at SS. Higher up, the 16 buffers and their wires slowed the
+# upper nets of the trees, by 200 ps in clk_div4. The read data follow the
+# clock by 150 ps or more, so the registers that the macros feed keep their
+# hold.
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -79,7 +120,13 @@ proc input_net {inst} {
   }
 }
 
+set advance $::env(QSMP_MACRO_ADVANCE)
 set sinks [domain_sinks]
+set latest {}
+dict for {clock pins} $sinks {
+  set times [lmap pin $pins {lindex [dict get [clock_arrivals $pin] $clock $slow] 1}]
+  dict set latest $clock [tcl::mathfunc::max {*}$times]
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pins {}
@@ -127,7 +174,35 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 985 "[$inst getName] clocked by [$buffer getName] beside [$leaf_buffer getName]"
+
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    }
+  }
+  set macro_pin [get_pins [[lindex $clock_pins 0] getName]]
+  set candidates [list [input_net $leaf_buffer]]
+  set driver [[input_net $leaf_buffer] getFirstOutput]
+  if {$driver != "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set parent [input_net [$driver getInst]]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver != "NULL" && [string match clkbuf_* [[$parent_driver getInst] getName]]} {
+      lappend candidates $parent
+    }
+  }
+  set chosen ""
+  foreach net $candidates {
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrival [lindex [dict get [clock_arrivals $macro_pin] $clock $slow] 1]
+    if {$chosen != "" && $arrival < [dict get $latest $clock] - $advance} break
+    set chosen $net
+    set chosen_arrival $arrival
+  }
+  $buffer_input connect $chosen
+  utl::info FLW 985 [format "%s clocked by %s from %s, %.1f ps at SS against the latest register at %.1f" \
+    [$inst getName] [$buffer getName] [$chosen getName] $chosen_arrival [dict get $latest $clock]]
 }
 estimate_parasitics -placement
 

@@ -39,14 +39,26 @@ proc report_state {label} {
 report_state before
 
 # HOLD REPAIR
-# Only the new and resized cells may move.
+# The repair inserts one kind of cell per call, the one with the most delay
+# per area, so a path short by a few ps would get a 47 ps cell and a path
+# short by 60 ps a chain of them. The cells are offered one at a time
+# instead, slowest first, each against a margin lowered by the delay of the
+# next smaller cell, so that most endpoints end with the one cell that
+# covers what they lack. Only the new and resized cells may move.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set buffers [get_lib_cells -quiet {*/BUF* */HB*}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+foreach {cell step} $::env(QSMP_HOLD_CELLS) {
+  set_dont_use $buffers
+  unset_dont_use [get_lib_cells */$cell]
+  utl::info FLW 974 [format "%s %s: %s against a margin of %.1f ps" $mode $corner $cell [expr {$margin - $step}]]
+  repair_timing -hold -hold_margin [expr {$margin - $step}] -setup_margin 0 -verbose
+}
+unset_dont_use $buffers
 
 set changed 0
 set locked {}
