@@ -4,12 +4,12 @@ CONFIG = signoff/qsmp.toml
 NUM_CORES ?= 8
 RESULTS = build/flow/results/asap7/qsmp/base
 
-.PHONY: ci test bench function model-test cases-check unit place early check-floorplan cases signoff layout own-signoff clean
+.PHONY: ci test bench function model-test cases-check unit formal place early check-floorplan cases signoff layout own-signoff clean
 
 # CI
 ci: test place early
 
-test: model-test cases-check function unit
+test: model-test cases-check function unit formal
 
 # FUNCTION
 bench:
@@ -32,6 +32,10 @@ cases:
 
 unit:
 	tests/unit/run.sh
+
+# The three surviving mutants, proven equivalent at their units' ports
+formal:
+	tests/formal/run.sh
 
 # IMPLEMENTATION
 place:

@@ -366,39 +366,37 @@ bench catches every mutant of the first draw and 17 of the second, as
    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-The three survivors change no port under any input that the interface
-document allows, so no check at the ports can catch them. They stay listed,
-for these reasons.
+The three survivors change no port of the block. Each is proven equivalent
+to the unchanged RTL by a formal miter in ``tests/formal`` (``make formal``,
+about four minutes, part of ``make test``), so no check at the ports can
+catch them. They stay in sign-off's count as survivors, and the proofs are
+listed beside them.
 
 - A bank's read enable forced on: lane 0's side 1 bank reads whenever that
-  side is open, with or without a sample (survivor 101), and lane 1's side 1
-  bank reads at every edge (survivor 108). An extra read only reloads the
-  bank's output register. The increment stage uses that register only one
-  edge after a read of its own sample, which the unchanged logic makes as
-  well, at the same address. The scan uses it only one edge after a scanning
-  read, and the address multiplexer already gives the scan row to every read
-  of the scan side. Extra reads of the scan side between two scans reach
-  the lane sum registers, but the estimator takes those only with
-  scan_valid, which follows a scanning read.
+  side is open (survivor 101), and lane 1's side 1 bank at every edge
+  (survivor 108). An extra read only reloads the bank's output register. The
+  increment reads it only one edge after a read of its own sample, and the
+  lane sum only one edge after a scan read. The extra reads do reach
+  ``scan_sum_even`` and ``scan_sum_odd`` while ``scan_valid`` is low, so
+  qsmp_hist alone is not equivalent at its ports. The estimator takes the
+  sums only with ``scan_valid``, and qsmp_hist with qsmp_entropy is proven
+  equivalent at every edge by induction. The register files are port models
+  around one shared array, and W is limited to 12 to 20, as the ring
+  enforces.
 - The clk_div2 port's acknowledge not cleared by a reset (survivor 96). The
-  reset already blocks a new capture, so the only change is that an
-  acknowledge that is high stays high until the synchronized request falls,
-  at most three clk_div2 cycles after the ring drops its request. The
-  clk_div2 reset follows the core reset by about ten core cycles, while the
-  ring sees the core reset two or three ring cycles after it, so an
-  acknowledge that the unchanged port would remove before the ring samples
-  it is seen no earlier than the reset, which takes priority. Both versions
-  refuse. After a refusal or a ring reset the longer acknowledge has fallen
-  at the ring long before the core reset ends or the ring leaves its own
-  reset, at their minimum lengths of 100 ns and four ring cycles. In scan
-  mode every domain runs on clk_core and the same order holds edge for edge.
+  acknowledge then stays high until the synchronized request falls. The port
+  alone is not equivalent when its destination reset and the ring's view of
+  that reset move independently. With the block's clock generator and reset
+  synchronizers around it, clk_ring at 19.5 to 20.5 ns at any phase and both
+  resets at their minimum lengths, the proof shows that wherever the longer
+  acknowledge differs, the ring side is in reset or sees the core reset by
+  the edge at which it samples the acknowledge, so both versions take the
+  same decision. Scan mode is proven separately.
 
-We also compared each survivor once with the unchanged RTL in a scratch
-bench outside the repository: the histogram and estimator with survivor 101
-or 108 for 20 million clk_div4 cycles of random samples (6,173 windows), and
-the whole block with survivor 96 for 2 ms of random ring packets with 580
-core resets and 308 ring resets, and 0.4 ms in scan mode. No output
-differed, while a control mutant whose acknowledge never falls differed
-within the first packets. Those benches are not kept, so nothing here
-repeats the comparison, and no formal proof was run. The three survivors
-remain an open point.
+Mutations that do change the ports (an acknowledge that never falls, a read
+enable stuck at 0) fail the same harnesses with counterexamples
+(``tests/formal/run.sh --control``). The proofs' assumptions and what the
+bank model leaves out are in ``tests/formal/README.rst``. Two readings of
+the interface document were needed: the ring clock's tolerance, which the
+document does not state (the proof takes plus or minus 2.5%), and "both
+resets held low together" in scan mode, which the proof takes as tied.

@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place cts route eco hold_report stage_cells hold_cells final ci cells timing clocks picture routed_picture check clean orfs-%
+.PHONY: synth floorplan place cts route eco hold_report stage_cells hold_cells hold_estimate final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -98,6 +98,16 @@ hold_cells:
 			QSMP_ECO_WORK=$(ECO_WORK) NUM_CORES=4 > /dev/null & \
 	done; wait
 	cat $(BUILD)/reports/asap7/qsmp/base/hold_cells_func_FF.rpt $(BUILD)/reports/asap7/qsmp/base/hold_cells_shift_FF.rpt
+
+# Hold slack of the repaired endpoints at FF, on the global-route estimate
+# the repair read and on the final extraction
+hold_estimate:
+	for mode in func shift; do for stage in 5_1_grt 6_final; do \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_slacks.tcl RUN_LOG_NAME_STEM=hold_slacks_$${mode}_$${stage} \
+			QSMP_HOLD_MODE=$$mode QSMP_HOLD_CORNER=FF QSMP_HOLD_STAGE=$$stage \
+			QSMP_ECO_WORK=$(ECO_WORK) NUM_CORES=2 > /dev/null & \
+	done; done; wait
+	$(PYTHON) $(ROOT)/flow/scripts/hold_estimate.py $(BUILD)/reports/asap7/qsmp/base
 
 # VSS drop with only the macros drawing current, on the grid stage
 DROP_ODB ?= $(RESULTS)/2_4_floorplan_pdn.odb
