@@ -8,10 +8,23 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-The figures below come from run 12, the sign-off of release 1.0 (``make
-signoff SIGNOFF_ARGS=--release`` from a clean clone of commit ad9d801,
-SIGNOFF PASS), whose record is "Run 12: release 1.0" in runs/. Run 12
-reproduced run 11 exactly, so its figures are also run 11's.
+The figures below come from run 14 (``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit b26798f), whose record is "Run 14: record of
+the hold recovery" in runs/. Run 14 built the layout of release 1.1, whose
+own release sign-off run is still to come; release 1.0 is run 12.
+
+The timing models and the layout changed from release 1.0 to release 1.1,
+while the pins, the abstract and the port budgets did not. The committed LEF
+is byte-identical to release 1.0's, and every Liberty model differs. The
+hold repair now stops at the port budgets, where release 1.0 had spent cells
+beyond them, so every input's hold figure against the clk_core pin rose, by
+22 to 109 ps, to at most 132 ps at SS (scan_in[6]) and 88 ps at FF
+(adc_data[39]), and the setup figures fell by up to 123 ps. The hold figures
+stay below the block's internal clock arrival given below, so the ADC's
+clock, balanced to that arrival, covers them within the same budgets. The
+clock trees are about 10 ps longer, and the macros are now the earliest
+sinks of their domains. A chip that was timed against the release 1.0
+models must be timed again against the new ones.
 
 .. image:: ../runs/layout.png
    :width: 600
@@ -50,7 +63,7 @@ clk_ring.
 Port delays are counted from each clock's mean arrival at the block's own
 registers, not from the clock pin. For the ADC this means that the ADC's
 launching clock must be balanced to clk_core as it arrives inside the block.
-In run 12 that arrival was, from the clk_core pin:
+In run 14 that arrival was, from the clk_core pin:
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +73,23 @@ In run 12 that arrival was, from the clk_core pin:
      - mean arrival FF (ps)
      - latest register SS (ps)
    * - clk_core
-     - 219.7
-     - 136.2
-     - 255.9
+     - 232.5
+     - 141.7
+     - 263.6
    * - clk_div2
-     - 222.4
-     - 134.7
-     - 247.4
+     - 234.7
+     - 138.9
+     - 263.1
    * - clk_div4
-     - 220.6
-     - 130.5
-     - 260.5
+     - 236.0
+     - 136.3
+     - 266.6
    * - clk_ring (from its own pin)
-     - 139.7
-     - 78.1
-     - 152.6
+     - 136.8
+     - 76.6
+     - 150.5
 
-In func mode the port registers of each domain lie within 4.6 ps of that
+In func mode the port registers of each domain lie within 8.3 ps of that
 mean at every corner.
 
 Forwarded clock and the east port
@@ -96,10 +109,10 @@ on clk_east and the data keeping their relative delay across the channel, so
 clk_east must be routed with east_* as one matched bundle.
 
 clk_east is balanced at its pin to the mean clk_div2 arrival at the 82 east
-registers, +5.3 ps at SS and +1.3 ps at FF in run 12. Its latency from the
-clk_core pin was 228.7 ps at SS and 137.0 ps at FF. In func mode every
-output met setup with at least +344.1 ps at SS (+701.1 ps on the east
-outputs) and hold with at least +32.2 ps at FF.
+registers, +6.9 ps at SS and +2.3 ps at FF in run 14. Its latency from the
+clk_core pin was 243.7 ps at SS and 142.9 ps at FF. In func mode every
+output met setup with at least +333.1 ps at SS (+737.4 ps on the east
+outputs) and hold with at least +27.7 ps at FF.
 
 The phase of clk_div2 against clk_core is arbitrary after power-up, so the
 receiver takes it from clk_east and never from clk_core.
@@ -196,7 +209,7 @@ at most. With scan_mode high both divider gates pass every clk_core edge and
 the ring node runs on clk_core, so clk_ring is not needed and clk_east follows
 clk_core. The shift constraints give the tester 40% of the 10 ns period at
 each end (4.0 ns input and output delay on every port). The shift simulation
-of run 12 held both resets high and found no wrong sample in any chain.
+of run 14 held both resets high and found no wrong sample in any chain.
 
 The divider flops, both reset synchronizers and the first stage of each of
 the eleven two-flop synchronizers are outside the chains. Capture with
@@ -481,18 +494,18 @@ The figures that rest on them are estimates.
    :header-rows: 1
 
    * - figure
-     - run 12
+     - run 14
      - rests on
    * - power
-     - 71.9 mW at TT on the workload run, 62.3 mW of it in the macros
+     - 71.0 mW at TT on the workload run, 62.3 mW of it in the macros
      - the macros' typical Liberty (34.3 mW) plus the assumed 1.5 mW a table
        and 2.0 mW a bank (28.0 mW)
    * - static IR drop
      - 1.74% VDD, 1.88% VSS
      - the same macro power, and ideal sources on every M9 strap
    * - timing of paths through the macros
-     - within the block's worst slacks, setup +138.4 ps (SS) and hold
-       +25.6 ps (FF) in func
+     - within the block's worst slacks, setup +136.8 ps (SS) and hold
+       +21.2 ps (FF) in func
      - the typical view at every corner, derated by 10%
    * - LVS
      - pass
@@ -552,13 +565,13 @@ clock-to-output figure at the ports with flat timing of the final netlist
 and SPEF at the same corner, and fails a model that differs by more than
 5 ps. The model reads its output driver's table at the port load but leaves
 out the port's own wire, which moves a clock-to-output by up to about 3 ps.
-In run 12 the worst difference was 1.8 ps (func SS). Integration should note
+In run 14 the worst difference was 1.8 ps (func SS). Integration should note
 these limits of the models:
 
 - The models carry no OCV derate. The chip applies the 5% derate and the
   10% on the two macro types itself.
 - Clock-to-output is given for the late side only, so hold at a receiver of
-  the east outputs reads up to 19.9 ps (SS) or 9.8 ps (FF) too late an
+  the east outputs reads up to 19.7 ps (SS) or 10.1 ps (FF) too late an
   arrival.
 - The divided clocks are not ports, so the models time the east registers
   from clk_core through the divider gate. They cannot say that east data
@@ -570,8 +583,9 @@ these limits of the models:
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 12 the 480 such drivers were all
-outputs of the clock tree's dummy loads, which drive nothing.
+if one of them drives a load. In run 14 there were none; in release 1.0 the
+480 such drivers were the outputs of the clock tree's dummy loads, which the
+tree no longer has.
 
 The layout picture above is made by ``make -C flow layout_picture`` from the
 final database.

@@ -10,7 +10,8 @@ orfs-do-3_3_place_gp``. ``make -C flow clocks CLOCK_STAGE=4_cts`` measures
 the clock trees of a stage at each corner. From run 10 on, ``route`` runs the
 global route, then ``make -C flow eco`` (hold repair of each mode at FF on the
 globally routed database), then the detailed route, and ``make signoff`` ends
-the layout with ``make -C flow hold_report``.
+the layout with ``make -C flow hold_report``. From run 13 on, that eco is the
+only hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,26 @@ the layout with ``make -C flow hold_report``.
      - 0
      - 6,836.6 (53,620 cells)
      - release 1.0: SIGNOFF PASS under the release bars, rebuilt and record pass, own scripts 8 of 8, run 11 reproduced exactly, 2 h 24 min
+   * - `13 <13_hold_recovery.rst>`_
+     - 4
+     - clock tree to final, on run 12's placement
+     - +136.8 (flow)
+     - 0
+     - +21.2 (FF, flow)
+     - 0
+     - 0
+     - 6,445.0 (50,333 cells)
+     - hold cells 7,174 to 4,350, clock tree 1,145 to 666 cells, power 71.894 to 71.013 mW
+   * - `14 <14_record.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+     - +136.8
+     - 0
+     - +21.2 (FF)
+     - 0
+     - 0
+     - 6,445.0 (50,333 cells)
+     - SIGNOFF FAIL on electrical (transition at FF on scan_en's port buffer, now pending) and rebuilt (release 1.0's views); goals pass, own scripts 8 of 8, run 13 reproduced, 2 h 48 min
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -155,10 +176,9 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 11, against which later runs are compared; run 12's record check passed
-against it. ``crossing_skew.rpt`` is the crossing-skew report of the release
-run (run 12, byte-identical to run 11's), a hand-off item. ``layout.png`` is
-run 12's final layout, again identical to run 11's.
+run 14, against which later runs are compared. ``crossing_skew.rpt`` is the
+crossing-skew report of run 14, a hand-off item. ``layout.png`` is run 14's
+final layout, identical to run 13's.
 
 .. image:: placed.png
 
@@ -171,6 +191,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 11's final database, drawn by ``make -C flow
+The layout picture is run 14's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit and the supply mesh left
 out.

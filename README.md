@@ -12,8 +12,8 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 12 (release 1.0), drawn by `make -C
-flow layout_picture` with the standard cells coloured by unit, the macros white,
+The picture is the final layout of run 14, drawn by `make -C flow
+layout_picture` with the standard cells coloured by unit, the macros white,
 the pins marked by side and the supply mesh left out.
 
 The block is **signed off and released as 1.0**: `make signoff
@@ -23,10 +23,22 @@ from the RTL to GDS, built and checked the hand-off views, and ended in
 antenna, levels and faults had nothing to judge there; lock passes in the
 project folder), with rebuilt proving the committed views equal to the
 built ones, and the project's own scripts passed 8 of 8. That is run 12 in
-[runs/](runs/README.rst). It reproduced run 11 exactly, and every figure
-below comes from it unless a row says otherwise. The RTL is frozen at the
-state of commit 026c43a, and the outline (184.68 by 92.34 um) is a goal of
-the locked limits.
+[runs/](runs/README.rst). The RTL is frozen at the state of commit 026c43a,
+and the outline (184.68 by 92.34 um) is a goal of the locked limits.
+
+Release 1.1 is **in progress and not signed off**. Commit b26798f changes
+the flow to take back the area and power that release 1.0's hold repair cost
+(runs 13 and 14, section "Release 1.1" below). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of it is run 14, which ended in
+`SIGNOFF FAIL` on two checks: rebuilt, because the committed views were
+still release 1.0's (run 14's views are now committed), and electrical,
+because five loads of scan_en's port buffer reach 326.4 ps of transition at
+FF against 320 ps. The two slew items now stand in signoff/pending, and
+run 14's views and figures are committed, so a sign-off run of the current
+main should end in `SIGNOFF OPEN`; that run has not been made. The fix and
+the release sign-off run of release 1.1 are still to come. The table below gives run 14's figures, on
+the layout of commit b26798f, unless a row says otherwise; release 1.0's are
+in its section.
 
 ## Targets and results
 
@@ -40,40 +52,48 @@ typical-only models, to which sign-off adds the locked per-macro figures
 | extracted throughput | 4800 Mb/s | 4800 Mb/s (bench_out_mbps) | signoff bench, workload | met |
 | bench | every run passes | 12 of 12, and 12 of 12 on the final netlist | signoff bench, gatesim | met |
 | coverage | 90% lines and branches | 98.2% lines, 96.6% branches | signoff coverage | met |
-| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 (three survivors listed below) | signoff mutants | met |
+| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20; the three survivors proven equivalent (`make formal`) | signoff mutants, tests/formal | met |
 | equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
 | fixed latency | at most 24 core cycles, identical | K = 10 clk_div2 cycles, 21 or 22 core cycles, from the bench's block lines | own check_latency | met |
 | tracking loop | at most 14 core cycles | 12 | own check_latency | met |
-| setup, 1.0 GHz, SS with OCV | no violation | +138.4 ps (func), +716.3 ps (shift) | signoff slack | met |
-| hold, every mode and corner | no violation; the flow keeps 20 ps | func +62.6 / +40.0 / +25.6, shift +62.6 / +40.0 / +23.3 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
-| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size) | 53,620 plus 16 macros | signoff placement | met, 7% over after the hold repair |
+| setup, 1.0 GHz, SS with OCV | no violation; release 1.1: func at least +130 ps, shift at least +700 ps | +136.8 ps (func), +708.7 ps (shift) | signoff slack | met |
+| hold, every mode and corner | no violation; the flow keeps 20 ps | func +41.3 / +31.7 / +21.2, shift +41.3 / +31.7 / +21.2 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
+| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.1: at most 51,000 | 50,333 plus 16 macros (release 1.0: 53,620) | signoff placement, goals | met |
+| cell area | release 1.1: below release 1.0's 6,836.65 um2 | 6,445.0 um2 | signoff placement, goals | met |
 | outline | 184.68 x 92.34 um (17,053 um2), locked goal | 17,053.4 um2 | signoff goals | met |
-| starting utilization | 53% | 53.0% from synthesis, 58.8% final | own check_floorplan, signoff | met |
-| SLVT share | at most 25% | 0.13% | own check_slvt | met |
-| insertion delay | 350 ps clk_core, 420 ps divided | 255.9 / 247.4 / 260.5 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
-| skew in each domain | 80 ps | 32.0 / 15.1 / 27.3 / 3.3 ps (with clk_ring, SS) | own check_clock_tree | met |
-| crossing skew | 80 ps (trim target 40 ps) | 21.3 ps worst | own check_crossing_skew | met |
-| clock-path transition | 60 ps at every corner and mode (SDC) | 58.7 ps worst (SS), 55.6 (TT), 55.2 (FF), every tree pin in both modes | own check_clock_slew | met |
-| port register skew | signoff's bars | 22.9 ps worst | signoff clocks | met |
+| starting utilization | 53% | 53.0% from synthesis, 56.5% final | own check_floorplan, signoff | met |
+| SLVT share | at most 25% | 0.06% | own check_slvt | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 263.6 / 263.1 / 266.6 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 38.6 / 20.7 / 39.0 / 7.6 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 15.8 ps worst | own check_crossing_skew | met |
+| clock-path transition | 60 ps at every corner and mode (SDC); release 1.1: at most 54 ps at SS | 52.6 ps worst (SS), 37.0 (TT), 31.0 (FF), every tree pin in both modes | own check_clock_slew | met |
+| port register skew | signoff's bars | 14.3 ps worst | signoff clocks | met |
 | scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
 | static IR drop | 2.5% per rail | 1.74% VDD, 1.88% VSS | signoff ir | met (estimate) |
-| routing | M1 to M7, no violation | 0 violations, 238,956 um | signoff routing | met |
+| routing | M1 to M7, no violation | 0 violations, 234,478 um | signoff routing | met |
+| transition, capacitance, fanout | Liberty and SDC limits | 326.4 ps at 5 loads of scan_en's port buffer against 320 ps at FF | signoff electrical | **not met** (pending) |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
 | hand-off views | read back; models within 5 ps of flat timing | worst model difference 1.8 ps (func SS); LEF, Liberty, netlist and SPEF read back | make views | met |
-| power | estimate | 71.9 mW at TT, 62.3 mW of it in the macros | signoff power | reported (estimate) |
+| power | estimate; release 1.1: below release 1.0's 71.894 mW | 71.0 mW at TT, 62.3 mW of it in the macros and 8.67 mW in the standard cells (release 1.0: 71.9, 9.55) | signoff power, goals | met (estimate) |
 
 ## Release 1.0
 
 Release 1.0 is the state of commit ad9d801, signed off by run 12: `make
 signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean clone of that
 commit, with an empty HOME, ended in `SIGNOFF PASS qsmp: 29 passed`
-under the release bars, and `scripts/own_signoff.sh` passed 8 of 8. The
-commit that carries this section adds the run's record and changes only
-documents (this README, the run table, and the interface and integration
-notes, which now state clk_east's duty cycle and the minimum reset length in
-scan mode); no file that the build or sign-off reads has changed since
-ad9d801.
+under the release bars, and `scripts/own_signoff.sh` passed 8 of 8. Commit
+120cc9c added the run's record and changed only documents. Release 1.0
+stays buildable from a checkout of its commit:
+
+    git checkout ad9d801
+    make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
+
+Its figures: setup +138.4 ps (func) and +716.3 ps (shift) at SS, hold func
++62.6 / +40.0 / +25.6 and shift +62.6 / +40.0 / +23.3 ps (SS / TT / FF),
+53,620 placed cells, 6,836.6 um2 of cells, 71.9 mW at TT (62.3 mW in the
+macros), a worst clock-path transition of 58.7 ps at SS and a crossing skew
+of 21.3 ps.
 
 Run 12 reproduced run 11 exactly: at 8 threads every result of the flow,
 from the synthesized netlist to the final database, has run 11's checksum
@@ -81,7 +101,8 @@ from the synthesized netlist to the final database, has run 11's checksum
 from it equal the committed ones, so rebuilt passes with no entry
 differing.
 
-The release contains:
+The release contains, as they stand in commit ad9d801 (later commits carry
+run 14's views, report and figures in the same places):
 
 | item | where |
 |---|---|
@@ -108,6 +129,59 @@ What stays open or estimated in release 1.0:
 - The placed count is 53,620, 7% over "about 50,000".
 - Capture with scan_en low was neither simulated nor run through ATPG.
 
+## Release 1.1
+
+Release 1.1 takes back the cells, area and power that release 1.0 spent on
+hold repair, with the RTL and testbench unchanged. Run 13 classed release
+1.0's 7,174 hold cells by the endpoints they serve and built the fixes on
+run 12's placement; run 14 is the clean-checkout `make signoff
+SIGNOFF_ARGS=--record` of commit b26798f, which carries them
+([runs/13_hold_recovery.rst](runs/13_hold_recovery.rst),
+[runs/14_record.rst](runs/14_record.rst)). What changed, and why:
+
+- Hold is repaired once, at global route, one mode and corner at a time.
+  Release 1.0 repaired it at the clock tree stage with both corners loaded,
+  and again at global route to 30 ps, so many paths carried a BUFx2 and an
+  HB4xp67 where one cell would have served.
+- The repair offers its cells one at a time, HB4xp67 to HB1xp67, each
+  against the margin less the next smaller cell's delay, so that each path
+  gets the one cell that covers what it lacks. HB1xp67 gives a BUFx2's delay
+  in 80% of its area.
+- The repair margin is 26 ps: the global-route estimate read 1.7 ps above
+  the extraction on average and 6 ps at the 99th percentile in run 12, 1.4
+  and 3.9 ps in run 13, whose lowest final hold is 21.2 ps.
+- Each macro's clock buffer hangs one tree level higher, so the macros are
+  the earliest sinks of their domains, not the latest. Their inputs need 143
+  hold cells instead of 1,040; setup into them keeps 399 ps (tables) and
+  2.6 ns (banks) at SS.
+- The tree has no dummy loads (480 cells in release 1.0), and a trunk buffer
+  at the centre of the clk_core root net's loads brings the divider gates'
+  clock transition from 58.7 to under 53 ps at SS.
+- Scan order was left alone: along a chain the hold gains of reordering add
+  up to at most a domain's skew, and nearly every scan input lacks a few ps
+  against the 20 ps margin on its own.
+
+| figure | release 1.0 (run 12) | run 14 |
+|---|---|---|
+| placed cells | 53,620 | 50,333 |
+| hold cells | 7,174 | 4,350 |
+| clock tree cells | 1,145 | 666 |
+| cell area | 6,836.6 um2 | 6,445.0 um2 |
+| power at TT (standard cells) | 71.894 mW (9.552) | 71.013 mW (8.671) |
+| clock-path transition, SS | 58.7 ps | 52.6 ps |
+
+What stays open:
+
+- The data transition at FF fails at five loads of scan_en's port buffer
+  (326.4 ps against 320 ps). The global route stage's setup repair cloned
+  buffers onto that net for scan_en paths that the flow's constraints time
+  at the core clock and sign-off holds constant in both modes. A
+  repair_design pass after the hold repair, tried on run 13's database,
+  found nothing to repair on the global-route estimate, so the fix belongs
+  at the cause, in the flow's constraints or its setup repair.
+- The release sign-off run of release 1.1 has not been made.
+- The estimates of release 1.0 stay estimates.
+
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table
@@ -117,32 +191,39 @@ coverage and mutants in CI, unit tests of the limits that the bench cannot
 reach, the constraints of both modes with a clock-path transition limit,
 the flow from synthesis to GDS with its floorplan, grid, scan, clock-tree,
 per-mode hold repair and report scripts, the whole sign-off with the
-project's own scripts (runs 11 and 12), the hand-off views (`make views`, committed
+project's own scripts (runs 11, 12 and 14), the hand-off views (`make views`, committed
 LEF and Liberty under `views/`), the integration notes
-([doc/integration.rst](doc/integration.rst)) and release 1.0 (run 12). There is no signoff/pending
-file: no check is open. The crossing-skew script
+([doc/integration.rst](doc/integration.rst)) and release 1.0 (run 12). For release 1.1:
+the accounting and classification of the hold cells, the flow changes and
+their record run (runs 13 and 14), and the formal proofs of the three
+surviving mutants. signoff/pending lists the one open check, the data
+transition at FF on scan_en's port buffer (two items, func and shift). The crossing-skew script
 (`scripts/check_crossing_skew.py`) is a hand-off item, and its report from
-the release run is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
+run 14 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- Three control mutants survive (a histogram bank's read enable forced on,
-  twice, and the clk_div2 port's acknowledge clear). The test plan argues
-  that they change no port, so no port-level bench can catch them; that rests
-  on reading and on one scratch comparison, not on a proof.
+- The data transition at FF fails at five loads of scan_en's port buffer
+  (326.4 ps against 320 ps, signoff/pending), on the layout of run 14.
+- Three control mutants survive the bench (a histogram bank's read enable
+  forced on, twice, and the clk_div2 port's acknowledge clear). Each is now
+  proven equivalent by a formal miter of its enclosing unit
+  (`tests/formal`, `make formal`), under assumptions that
+  tests/formal/README.rst lists: the ring node reduced to its refusal under
+  the core reset, a port model of the register file, and a ring clock
+  tolerance of 2.5%, which the interface document does not state.
 - Power and IR drop are estimates on abstract, typical-only macro models,
   and sign-off counts the macros' power about twice (their Liberty power
   plus the locked per-macro figure). The drop is fed over every M9 pin shape
   because no bump positions are known.
 - The timing models carry no OCV derate and give clock-to-output for the
   late side only; the integration notes say what the chip must add.
-- The hold repair before detailed routing works to 30 ps on global-route
-  estimates, and added about 2,300 cells; the placed count is 7% over the
-  specification's "about 50,000".
-- The clock inputs of the divider gates reach 59 ps of the 60 ps clock-path
-  limit at SS, mostly wire on the clk_core root net.
+- Nearly every scan input still carries one hold cell (3,957 of 4,350):
+  clock-to-Q into the next flop's SI leaves a few ps short of the flow's
+  20 ps margin at FF.
+- The worst hold at FF is 21.2 ps, 1.2 ps above the flow's margin.
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
@@ -151,8 +232,10 @@ Open and weak points:
 `signoff` is a required tool: it is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. The flow also needs OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and pytest
-(installed by `.ci/run` if missing).
+Verilator, Icarus Verilog, KLayout, sby with z3 for the formal proofs,
+Python 3 with NumPy, and pytest. `.ci/run` installs make, Python 3,
+Verilator, z3, NumPy and pytest when they are missing, and fails on a
+missing signoff, OpenROAD, flow platform, Yosys or sby.
 
 ## Use
 
@@ -162,7 +245,7 @@ The test command, which CI runs from a clean checkout:
 
 It runs the model's tests, checks that `tests/cases` is what the generator
 writes, runs signoff's lock, design, bench, coverage and mutants checks, the
-unit tests, the flow through placement with its own checks (unconstrained
+unit tests, the formal proofs of the surviving mutants, the flow through placement with its own checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies,
 floorplan and scan targets), and `signoff run --early` on the placed
 database.
@@ -175,7 +258,11 @@ also writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the
 release bars. Other targets: `make bench`, `make cases` (regenerate
 `tests/cases` from the model), `make unit`, `make place`, `make -C flow synth
 cells TAPS=N`, `make -C flow cts`, `make -C flow hold_report` (hold and setup
-of each mode at SS, TT and FF) and `make -C flow macro_drop`.
+of each mode at SS, TT and FF), `make -C flow stage_cells` (cells added at
+each stage), `make -C flow hold_cells` (hold cells by the endpoints they
+serve), `make -C flow hold_estimate` (global-route against extracted hold
+slack of the repaired endpoints), `make formal` and `make -C flow
+macro_drop`.
 
 | folder | contents |
 |---|---|
@@ -184,6 +271,7 @@ of each mode at SS, TT and FF) and `make -C flow macro_drop`.
 | model/ | the Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected outputs of the twelve bench runs |
 | tests/unit/ | unit tests of limits outside the bench |
+| tests/formal/ | formal proofs that the surviving mutants change no port |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | the implementation flow and its Tcl scripts |
 | scripts/ | the project's own checks and the view builder |
