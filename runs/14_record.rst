@@ -175,6 +175,19 @@ The project's own scripts passed 8 of 8: scan shift through 8 chains of 546
 or 547, no unknown control output after reset, latency K = 10 clk_div2
 cycles and a 12-cycle loop, and the clock scripts above.
 
+Sign-off of the committed state
+-------------------------------
+
+Commit e7f3e38 adds run 14's views, figures and the two pending rows. We
+checked it out in run 14's clone and ran ``signoff run signoff/qsmp.toml``
+on run 14's build (the layout is the same, so no new flow run):
+
+.. code-block:: none
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN qsmp (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+
 What was not run or not met
 ---------------------------
 

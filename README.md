@@ -34,9 +34,11 @@ SIGNOFF_ARGS=--record` from a clean checkout of it is run 14, which ended in
 still release 1.0's (run 14's views are now committed), and electrical,
 because five loads of scan_en's port buffer reach 326.4 ps of transition at
 FF against 320 ps. The two slew items now stand in signoff/pending, and
-run 14's views and figures are committed, so a sign-off run of the current
-main should end in `SIGNOFF OPEN`; that run has not been made. The fix and
-the release sign-off run of release 1.1 are still to come. The table below gives run 14's figures, on
+run 14's views and figures are committed. `signoff run` with the
+configuration of commit e7f3e38 on run 14's build (not a clean-checkout
+`make signoff`) ended in `SIGNOFF OPEN qsmp (not signed off): 28 passed;
+open: electrical`, with rebuilt and record passing. The fix and the release
+sign-off run of release 1.1 are still to come. The table below gives run 14's figures, on
 the layout of commit b26798f, unless a row says otherwise; release 1.0's are
 in its section.
 
