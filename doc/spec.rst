@@ -837,15 +837,14 @@ skew, both latencies, the SLVT share, utilization, a scan shift simulation
 through every chain and a four-state simulation of the reset. The design is
 flat, so flat timing across a hierarchy does not apply.
 
-The flow repairs hold with a 20 ps margin. The repairs after placement, the
-tree and global routing load both corners and the functional constraints
-with scan_en free, which differs from sign-off in two ways: the divided
-clocks take the slow corner's latency up to their gates at the fast corner
-too, and with scan_mode forced high the tester ports keep their functional
-clocks, whose hold checks are cut. Run 09 shows the result, 11.9 ps in
-functional mode and 1.2 ps in shift mode at FF, where the flow read both above
-its margin. A last stage therefore repairs hold on the routed database once
-for each mode, at FF alone, with that mode's own SDC and extracted
-parasitics, and routes the new buffers (flow/scripts/eco_hold.tcl). The
+The flow's stages after synthesis time the functional mode with both corners
+loaded and with scan_en held low, as sign-off does, and repair setup and the
+electrical limits there. They repair no hold. With both corners in one
+session the divided clocks take the slow corner's latency up to their gates
+at the fast corner too, and shift mode is not timed at all, so hold is
+repaired once, after global routing and ahead of detailed routing, for each
+mode at FF alone with that mode's own SDC, to the flow's 20 ps plus the
+difference between the global-route estimate and the extracted slack
+(flow/scripts/eco_hold.tcl, QSMP_ECO_HOLD_MARGIN in flow/config.mk). The
 report after the final stage reads hold and setup in each mode at SS, TT and
 FF, one session each (flow/scripts/hold_report.tcl).

@@ -9,9 +9,10 @@ TAPS ?= 4
 export VERILOG_FILES ?= $(addprefix $(QSMP_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QSMP_ROOT)/design.json))
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
 export SDC_FILE ?= $(QSMP_ROOT)/constraints/qsmp_func.sdc
-# With this set the SDC leaves scan_en free, so that the shift paths are
-# timed and repaired with the functional ones.
-export QSMP_SCAN_FREE = 1
+# The stages time the functional mode as sign-off does, with scan_en held
+# low. Shift-mode hold is repaired in the last stage with the shift SDC
+# (eco_hold.tcl). Until run 14 scan_en was left free here, and the setup
+# repair then loaded scan_en's port buffer for paths that no mode times.
 
 export MACRO_NAMES = fakeram7_64x21 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
