@@ -202,7 +202,7 @@ because loop_sum already moved theta across the word edge. Below zero theta
 never wraps: it saturates at -h, so a pulse near the word edge is neither
 lost nor counted twice.
 
-We set h = 0.5 sample (0x8000). The proportional term moves theta by at most
+h is 0.5 sample (0x8000). The proportional term moves theta by at most
 Kp e / 2^20 samples a pulse. With the loop gains used for tracking (Kp up to
 64) and the detector's range near lock (|e| below about 2000) that is 0.12
 sample, and the jitter of the laser against the ADC clock is well below 0.1
@@ -425,7 +425,7 @@ therefore defined at the port's resolution, as K clk_div2 cycles from the
 first clk_div2 edge after the sampling edge, and is 2K+1 or 2K+2 core cycles.
 
 This holds only if the clk_core depth from the sampling edge to the slot
-register is even. We made it 10 (port register to slot register), so that
+register is even. It is 10 (port register to slot register), so that
 D2(S) = D2(E_c) + 5 clk_div2 cycles for every word. A stage added later in
 the core domain must be balanced by removing the balance register or by
 adding another register ahead of the slot.

@@ -1,7 +1,7 @@
 First synthesis of the full RTL
 ===============================
 
-We synthesized the full RTL hierarchically at the slow corner (WC libraries,
+The full RTL was synthesized hierarchically at the slow corner (WC libraries,
 LVT and RVT only) for TAPS = 4, and again for TAPS = 3, 5 and 6, to count the
 cells by unit and to estimate the placed count from which TAPS is chosen.
 ``make -C flow synth cells TAPS=N`` gives the table below. The counts exclude

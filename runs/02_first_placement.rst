@@ -23,7 +23,7 @@ no data endpoint. The check in ``flow/scripts/check_place.tcl`` now leaves out
 a port that is the source of a clock, and still fails on every other
 endpoint.
 
-We made sure the check still fails where it should. With the bound on the
+The check was run once on a bad input to see it fail. With the bound on the
 reset ports replaced by a false path, it finds the first stages of both reset
 synchronizers:
 

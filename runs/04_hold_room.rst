@@ -4,7 +4,7 @@ Room for hold buffers at the table pins
 The fakeram pins need about 50 ps of hold at every corner, which takes about
 five buffers on each of the 28 untied inputs of a table. In run 03 the
 placer had filled the rows next to the table pins with lane logic, so those
-buffers would land further away, on longer wires. We now keep a 2.16 um strip
+buffers would land further away, on longer wires. The floorplan now keeps a 2.16 um strip
 of rows outside the halo on the pin edge of each table free of logic with a
 soft blockage. Global placement stays out of it and repair buffers may use
 it. The other channels were left as they were. The histogram banks' shared

@@ -14,8 +14,8 @@ Hold
 
 Run 09 signed off with 11.9 ps of hold in functional mode and 1.2 ps in
 shift mode at FF, while every hold repair of the flow had ended at its
-20 ps margin. We read run 09's final database in sessions of one mode and
-one corner, with sign-off's SDC and the flow's SPEF, and got sign-off's
+20 ps margin. Run 09's final database, read in sessions of one mode and
+one corner with sign-off's SDC and the flow's SPEF, gave sign-off's
 figures to the tenth of a picosecond (11.94 and 1.20 ps), so the two timers
 agree once they are given the same question. The flow asked a different
 one in two ways:

@@ -28,7 +28,7 @@ those endpoints, "delay" the mean delay of one repair cell there.
 Candidates
 ----------
 
-We took each of the following into this one run, or left it out, for the
+Each of the following went into this one run, or was left out, for the
 reason given.
 
 - Repair once, one mode and corner at a time. The clock tree stage no longer

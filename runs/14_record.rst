@@ -178,9 +178,9 @@ cycles and a 12-cycle loop, and the clock scripts above.
 Sign-off of the committed state
 -------------------------------
 
-Commit e7f3e38 adds run 14's views, figures and the two pending rows. We
-checked it out in run 14's clone and ran ``signoff run signoff/qsmp.toml``
-on run 14's build (the layout is the same, so no new flow run):
+Commit e7f3e38 adds run 14's views, figures and the two pending rows. It
+was checked out in run 14's clone, and ``signoff run signoff/qsmp.toml``
+read run 14's build (the layout is the same, so no new flow run):
 
 .. code-block:: none
 
