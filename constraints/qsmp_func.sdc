@@ -43,8 +43,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x21 */fake
 # divider gates to their enables.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Shift is off in functional mode. QSMP_SCAN_FREE=1 in the flow leaves scan_en
+# free instead, so that the shift paths get hold repair at the core clock.
+if {!([info exists ::env(QSMP_SCAN_FREE)] && $::env(QSMP_SCAN_FREE))} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT ENVIRONMENT
 

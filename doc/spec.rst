@@ -838,13 +838,19 @@ through every chain and a four-state simulation of the reset. The design is
 flat, so flat timing across a hierarchy does not apply.
 
 The flow's stages after synthesis time the functional mode with both corners
-loaded and with scan_en held low, as sign-off does, and repair setup and the
-electrical limits there. They repair no hold. With both corners in one
+loaded, and repair setup and the electrical limits there. They leave scan_en
+free up to placement, because the port buffering and the electrical repair
+skip an input under case analysis, and hold it low from the clock tree on, as
+sign-off does, so that the setup repair leaves alone the scan_en paths that
+no mode times. They repair no hold. With both corners in one
 session the divided clocks take the slow corner's latency up to their gates
 at the fast corner too, and shift mode is not timed at all, so hold is
 repaired once, after global routing and ahead of detailed routing, for each
 mode at FF alone with that mode's own SDC, to the flow's 20 ps plus the
 difference between the global-route estimate and the extracted slack
-(flow/scripts/eco_hold.tcl, QSMP_ECO_HOLD_MARGIN in flow/config.mk). The
-report after the final stage reads hold and setup in each mode at SS, TT and
+(flow/scripts/eco_hold.tcl, QSMP_ECO_HOLD_MARGIN in flow/config.mk). What
+the extraction of the detailed route still finds under the flow's 20 ps, in
+either mode at FF, is repaired on the routed database with 1 ps more and
+routed again (flow/scripts/eco_route_hold.tcl); with nothing under it, that
+stage changes nothing. The report after the final stage reads hold and setup in each mode at SS, TT and
 FF, one session each (flow/scripts/hold_report.tcl).

@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place cts route eco hold_report stage_cells hold_cells hold_estimate final ci cells timing clocks picture routed_picture check clean orfs-%
+.PHONY: synth floorplan place cts route eco route_eco hold_report stage_cells hold_cells hold_estimate final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -53,11 +53,13 @@ route:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' HOLD_SLACK_MARGIN=-1000 grt
 	$(MAKE) --no-print-directory eco
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' route
+	$(MAKE) --no-print-directory route_eco
 
 # Hold repair at FF for each mode alone, on the globally routed database,
 # between the global and the detailed route.
 ECO_WORK = $(BUILD)/eco
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_hold.tcl QSMP_ECO_CORNER=FF QSMP_ECO_WORK=$(ECO_WORK)
+ROUTE_ECO_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route_hold.tcl QSMP_ECO_CORNER=FF QSMP_ECO_WORK=$(ECO_WORK)
 
 eco:
 	mkdir -p $(ECO_WORK)
@@ -70,6 +72,22 @@ eco:
 		QSMP_ECO_IN=$(RESULTS)/5_1_grt_eco_func.odb QSMP_ECO_OUT=$(RESULTS)/5_1_grt_eco_shift.odb
 	test -f $(RESULTS)/5_1_grt_eco_shift.odb
 	cp $(RESULTS)/5_1_grt_eco_shift.odb $(RESULTS)/5_1_grt.odb
+
+# Hold repair at FF for each mode alone on the detail-routed database, with
+# the final stage's extraction, for what the repair on global-route
+# estimates left under the flow's margin. A fresh detailed route is kept as
+# 5_route_pre_eco.odb, so that the stage can be run again on its own.
+route_eco:
+	mkdir -p $(ECO_WORK)
+	cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_shift.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	rm -f $(RESULTS)/5_route_eco_func.odb $(RESULTS)/5_route_eco_shift.odb
+	$(ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_route_eco_func QSMP_ECO_MODE=func \
+		QSMP_ECO_IN=$(RESULTS)/5_route_pre_eco.odb QSMP_ECO_OUT=$(RESULTS)/5_route_eco_func.odb
+	test -f $(RESULTS)/5_route_eco_func.odb
+	$(ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_route_eco_shift QSMP_ECO_MODE=shift \
+		QSMP_ECO_IN=$(RESULTS)/5_route_eco_func.odb QSMP_ECO_OUT=$(RESULTS)/5_route_eco_shift.odb
+	test -f $(RESULTS)/5_route_eco_shift.odb
+	cp $(RESULTS)/5_route_eco_shift.odb $(RESULTS)/5_route.odb
 
 # Hold and setup of each mode at each corner, one session each, as sign-off
 # times them. Sign-off judges them, so a miss here stops nothing, but a

@@ -9,10 +9,15 @@ TAPS ?= 4
 export VERILOG_FILES ?= $(addprefix $(QSMP_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QSMP_ROOT)/design.json))
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
 export SDC_FILE ?= $(QSMP_ROOT)/constraints/qsmp_func.sdc
-# The stages time the functional mode as sign-off does, with scan_en held
-# low. Shift-mode hold is repaired in the last stage with the shift SDC
-# (eco_hold.tcl). Until run 14 scan_en was left free here, and the setup
-# repair then loaded scan_en's port buffer for paths that no mode times.
+# Up to placement the SDC leaves scan_en free. buffer_ports and repair_design
+# skip an input under case analysis, so scan_en's port buffer and its tree
+# to the 4,370 scan enables are built only with scan_en free (run 15 held it
+# low throughout and left them all on the bare port). From the tree on,
+# cts_post.tcl holds it low as sign-off does, so that the setup repair
+# leaves alone the scan_en paths that no mode times (run 14 cloned buffers
+# onto scan_en's port buffer for them). Shift-mode hold is repaired with the
+# shift SDC (eco_hold.tcl, eco_route_hold.tcl).
+export QSMP_SCAN_FREE = 1
 
 export MACRO_NAMES = fakeram7_64x21 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -74,6 +79,11 @@ export HOLD_SLACK_MARGIN = 20
 # repair works to 20 + 6 ps. The repair cells are offered slowest first,
 # each with the FF delay of the next smaller one (eco_hold.tcl).
 export QSMP_ECO_HOLD_MARGIN = 26
+# What that repair leaves under the flow's 20 ps on the extracted detailed
+# route is repaired there (eco_route_hold.tcl). The extra 1 ps covers the
+# rerouted nets and the final stage's metal fill, which that stage does not
+# see.
+export QSMP_ROUTE_HOLD_MARGIN = 21
 export QSMP_HOLD_CELLS = HB4xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 25 HB2xp67_ASAP7_75t_R 16 HB1xp67_ASAP7_75t_R 0
 export TNS_END_PERCENT = 100
 

@@ -160,6 +160,7 @@ def drop_clock_tables(path, edges):
 def run_tool(tool, script, log, environment):
     env = dict(os.environ)
     env.update(environment)
+    env.pop("QSMP_SCAN_FREE", None)
     command = [tool, "-no_init", "-no_splash", "-threads", "1", "-exit", script]
     began = time.time()
     try:

@@ -3,9 +3,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(QSMP_SCRIPTS)/clock_arrivals.tcl
 
 # DESIGN AND CONSTRAINTS
-# The committed constraints hold scan_en low, so that only functional paths
-# count as crossings.
+# The committed constraints are read with scan_en held low, so that only
+# functional paths count as crossings.
 read_db $::env(RESULTS_DIR)/$::env(QSMP_CLOCK_STAGE).odb
+unset -nocomplain ::env(QSMP_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(QSMP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

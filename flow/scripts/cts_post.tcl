@@ -6,6 +6,13 @@ source $::env(QSMP_SCRIPTS)/cts_clocks.tcl
 # before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(QSMP_SDC)
+
+# SCAN ENABLE
+# scan_en was free up to placement so that its port buffer and tree were
+# built (flow/config.mk). From here on it is held low, as sign-off holds it
+# in functional mode, so that the setup repair leaves alone the scan_en
+# paths that no mode times. The stage's SDC carries this to global routing.
+set_case_analysis 0 [get_ports scan_en]
 source $::env(QSMP_SCRIPTS)/repair_constraints.tcl
 estimate_parasitics -placement
 

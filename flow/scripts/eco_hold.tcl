@@ -20,6 +20,9 @@ if {![grt::have_routes]} {
 }
 
 # CONSTRAINTS
+# Sign-off holds scan_en at 0 in functional mode, so the flow's free scan_en
+# is dropped here.
+unset -nocomplain ::env(QSMP_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(QSMP_ROOT)/constraints/qsmp_$mode.sdc
 set_propagated_clock [all_clocks]

@@ -9,6 +9,7 @@ foreach library [corner_libraries $corner $::env(QSMP_ECO_WORK)/lib_${mode}_$cor
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_spef $::env(RESULTS_DIR)/$stage.spef
+unset -nocomplain ::env(QSMP_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(QSMP_ROOT)/constraints/qsmp_$mode.sdc
 set_propagated_clock [all_clocks]
