@@ -850,7 +850,9 @@ mode at FF alone with that mode's own SDC, to the flow's 20 ps plus the
 difference between the global-route estimate and the extracted slack
 (flow/scripts/eco_hold.tcl, QSMP_ECO_HOLD_MARGIN in flow/config.mk). What
 the extraction of the detailed route still finds under the flow's 20 ps, in
-either mode at FF, is repaired on the routed database with 1 ps more and
-routed again (flow/scripts/eco_route_hold.tcl); with nothing under it, that
-stage changes nothing. The report after the final stage reads hold and setup in each mode at SS, TT and
+either mode at FF, is repaired on the routed database with 1 ps more, by
+swapping a cell of each short path to its RVT flavour, which has the same
+footprint and pins, where the cell keeps 400 ps of setup slack at FF
+(flow/scripts/eco_route_hold.tcl); with nothing under the margin, that stage
+changes nothing. The report after the final stage reads hold and setup in each mode at SS, TT and
 FF, one session each (flow/scripts/hold_report.tcl).

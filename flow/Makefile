@@ -75,7 +75,8 @@ eco:
 
 # Hold repair at FF for each mode alone on the detail-routed database, with
 # the final stage's extraction, for what the repair on global-route
-# estimates left under the flow's margin. A fresh detailed route is kept as
+# estimates left under the flow's margin: cells of the short paths are
+# swapped to RVT, which changes no wire. A fresh detailed route is kept as
 # 5_route_pre_eco.odb, so that the stage can be run again on its own.
 route_eco:
 	mkdir -p $(ECO_WORK)

@@ -80,10 +80,14 @@ export HOLD_SLACK_MARGIN = 20
 # each with the FF delay of the next smaller one (eco_hold.tcl).
 export QSMP_ECO_HOLD_MARGIN = 26
 # What that repair leaves under the flow's 20 ps on the extracted detailed
-# route is repaired there (eco_route_hold.tcl). The extra 1 ps covers the
-# rerouted nets and the final stage's metal fill, which that stage does not
-# see.
+# route is repaired there by swapping cells of the short paths to RVT
+# (eco_route_hold.tcl), with 1 ps for the final stage's metal fill, which
+# that stage does not see. A cell is swapped only where its output keeps
+# 400 ps of setup slack at FF: in run 15 the worst path read +371.6 ps at FF
+# and +137.9 at SS, so 400 at FF leaves about 170 ps at SS for the few ps
+# that the swap adds.
 export QSMP_ROUTE_HOLD_MARGIN = 21
+export QSMP_ROUTE_SWAP_SETUP = 400
 export QSMP_HOLD_CELLS = HB4xp67_ASAP7_75t_R 36 HB3xp67_ASAP7_75t_R 25 HB2xp67_ASAP7_75t_R 16 HB1xp67_ASAP7_75t_R 0
 export TNS_END_PERCENT = 100
 

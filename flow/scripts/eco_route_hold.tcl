@@ -3,8 +3,8 @@
 # ahead of detailed routing works on global-route estimates, which can read
 # a path a few ps better than the extraction (run 15: one bank address input
 # at 18.6 ps against the flow's 20). This stage repairs only what the
-# extraction still finds under QSMP_ROUTE_HOLD_MARGIN, so with nothing to
-# repair it writes the database back unchanged and routes nothing.
+# extraction still finds under QSMP_ROUTE_HOLD_MARGIN, without new cells or
+# wires, so with nothing to repair it writes the database back unchanged.
 set mode $::env(QSMP_ECO_MODE)
 set corner $::env(QSMP_ECO_CORNER)
 set margin $::env(QSMP_ROUTE_HOLD_MARGIN)
@@ -51,95 +51,66 @@ if {[worst_hold] >= $margin} {
   exit
 }
 
-# HOLD REPAIR
-# The same cells and steps as the repair ahead of detailed routing
-# (eco_hold.tcl), against this stage's margin. Fill cells give way first;
-# only new and resized cells may move.
-set block [ord::get_db_block]
-remove_fillers
-set masters [dict create]
-set origins [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set origins [$inst getName] [$inst getOrigin]
-}
-set buffers [get_lib_cells -quiet {*/BUF* */HB*}]
-global_route -start_incremental
-foreach {cell step} $::env(QSMP_HOLD_CELLS) {
-  set_dont_use $buffers
-  unset_dont_use [get_lib_cells */$cell]
-  utl::info FLW 962 [format "%s %s: %s against a margin of %.1f ps" $mode $corner $cell [expr {$margin - $step}]]
-  repair_timing -hold -hold_margin [expr {$margin - $step}] -setup_margin 0 -verbose
-}
-unset_dont_use $buffers
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# HOLD REPAIR BY THRESHOLD VOLTAGE
+# A new cell on the routed database needs a detailed route, and the router
+# then rerouted the whole block (run 15's database: over a million
+# violations at 80% of the first pass, stopped). The ASAP7 threshold-voltage
+# flavours of a cell share its footprint and pins, so a cell of the short
+# path is swapped for its RVT flavour instead, which delays the path without
+# touching a wire. For each endpoint under the margin, the cell swapped is
+# the one nearest the path's start that is not RVT yet and whose output has
+# at least QSMP_ROUTE_SWAP_SETUP ps of setup slack at FF, so that setup at
+# SS keeps its room. Clock-network cells are never swapped.
+set setup_floor $::env(QSMP_ROUTE_SWAP_SETUP)
+set swapped {}
+for {set round 0} {$round < 200} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  if {[llength $ends] == 0} {
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# The wires of every net on a new, resized or moved cell are destroyed, so
-# that the router connects them again.
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $origins $name] && [dict get $origins $name] == [$inst getOrigin]
-      && [lsearch -exact $changed $inst] < 0} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
-      dict set nets [$net getName] $net
+  set progress 0
+  foreach end $ends {
+    set path [$end path]
+    set choice ""
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] != "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${base}R]
+      if {$target == "" || [get_property $pin slack_max] < $setup_floor} {
+        continue
+      }
+      set choice [list $inst $target $master]
+      break
     }
+    if {$choice == ""} {
+      continue
+    }
+    lassign $choice inst target master
+    replace_cell $inst $target
+    lappend swapped "[get_full_name $inst] $master -> [get_property $target name]"
+    incr progress
+    # One swap per round on each endpoint, then the timing is read again.
+    break
+  }
+  if {!$progress} {
+    break
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+foreach line $swapped {
+  utl::info FLW 962 "$mode $corner: swapped $line"
 }
-global_route -end_incremental
-utl::info FLW 963 "[llength $changed] cells added or resized, [dict size $nets] nets rerouted"
-
-# DETAILED ROUTE
-# The settings of the flow's detailed route stage.
-set arguments {-verbose 1}
-foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                         DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  if {[info exists ::env($variable)] && $::env($variable) != ""} {
-    lappend arguments $flag $::env($variable)
-  }
+utl::info FLW 963 "$mode $corner: [llength $swapped] cells swapped to RVT"
+set left [llength [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]]
+if {$left} {
+  utl::warn FLW 964 "$mode $corner: $left endpoints stay under $margin ps with no cell left to swap"
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_${mode}_drc.rpt {*}$arguments
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 964 "$violations routing violations after the hold repair in $mode mode"
-}
-if {![design_is_routed]} {
-  utl::error FLW 965 "unrouted nets after the hold repair in $mode mode"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 # RESULT
-extract after
 report_state after
 write_db $::env(QSMP_ECO_OUT)
