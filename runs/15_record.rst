@@ -55,8 +55,8 @@ report:
    shift  TT  hold    34.4 ps (margin 20) kept   setup   788.8 ps pass
    shift  FF  hold    18.6 ps (margin 20) under margin   setup   832.2 ps pass
 
-Fixes that followed (commit 943a29b)
-------------------------------------
+Fixes that followed (commits 943a29b and 7de64e0)
+--------------------------------------------------
 
 - scan_en is free again up to placement, so that its port buffer and tree
   are built as in run 14, and is held low from the clock tree on
@@ -67,20 +67,41 @@ Fixes that followed (commit 943a29b)
 - A new stage, ``make -C flow route_eco``, runs after the detailed route:
   for each mode at FF alone, with that mode's SDC and the final stage's
   extraction, it repairs hold under 21 ps (the flow's 20 ps and 1 ps for
-  the rerouted nets and the metal fill) with the same repair cells, places
-  the new cells with all others locked, destroys the wires of every net on
-  a new or moved cell and routes again. With nothing under 21 ps it writes
-  the database back unchanged.
+  the metal fill that the final stage adds). With nothing under 21 ps it
+  writes the database back unchanged.
 
-On a copy of this run's routed database, the stage read the same worst
-hold as the final report (18.6 ps at FF in functional mode, setup 371.5 ps)
-and inserted two HB1xp67 cells, on the endpoints at 18.6 and 20.5 ps. The
-detailed route that follows did not keep the existing wires and rerouted
-the whole block; how long that takes is in the record of the next run.
+The stage was first written to insert repair cells and route their nets
+again (commit 943a29b). On a copy of this run's routed database it read the
+same worst hold as the final report (18.6 ps at FF in functional mode,
+setup 371.5 ps) and inserted two HB1xp67 cells, on the endpoints at 18.6 and
+20.5 ps, but the detailed route that followed did not keep the existing
+wires: it took the whole block's 489,962 guides and stood at 518,608
+violations at 30% of its first pass and 1,150,143 at 80%, after 17 minutes
+at 6 threads, and was stopped.
+
+Commit 7de64e0 repairs by threshold voltage instead. The ASAP7 flavours of a
+cell share its footprint and pins, so a swap to RVT delays the path and
+changes no wire. For each endpoint under the margin, the cell swapped is
+the one nearest the path's start that is not RVT yet and whose output keeps
+400 ps of setup slack at FF. On the same copy of this run's routed
+database:
+
+.. code-block:: none
+
+   [INFO FLW-0960] func FF before: hold 18.6 ps, setup 371.5 ps
+   [INFO FLW-0962] func FF: swapped u_hist/lanes[1].stage_row[0]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   [INFO FLW-0962] func FF: swapped u_xfer/quad_data[12]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   [INFO FLW-0963] func FF: 2 cells swapped to RVT
+   [INFO FLW-0960] func FF after: hold 21.1 ps, setup 371.5 ps
+   [INFO FLW-0960] shift FF before: hold 21.1 ps, setup 830.4 ps
+   [INFO FLW-0961] shift FF: no endpoint under 21 ps, database unchanged
+
+The stage took 3 minutes. This copy was not taken through the final stage
+or sign-off.
 
 What was not run
 ----------------
 
-- The project's own scripts ran after sign-off; their result was not read
-  for this record, since the layout is not kept.
-- No views or figures of this run were committed.
+- The project's own scripts passed 8 of 8 on this layout (they do not
+  judge the scan enable's transition). The run took 2 h 52 min.
+- No views or figures of this run were committed, since its layout fails.

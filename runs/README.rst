@@ -166,6 +166,16 @@ only hold repair.
      - 0
      - 6,445.0 (50,333 cells)
      - SIGNOFF FAIL on electrical (transition at FF on scan_en's port buffer, now pending) and rebuilt (release 1.0's views); goals pass, own scripts 8 of 8, run 13 reproduced, 2 h 48 min
+   * - `15 <15_record.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+     - +137.9
+     - 0
+     - +18.6 (FF)
+     - 0
+     - 0
+     - 6,431.4 (50,292 cells)
+     - SIGNOFF FAIL on electrical (4,371 scan enables on the bare scan_en port, which held low from synthesis was never buffered) and rebuilt (run 14's views); hold under the flow's 20 ps at one bank input; 2 h 52 min
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
