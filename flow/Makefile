@@ -82,12 +82,15 @@ route_eco:
 	mkdir -p $(ECO_WORK)
 	cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_shift.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	rm -f $(RESULTS)/5_route_eco_func.odb $(RESULTS)/5_route_eco_shift.odb
+	rm -f $(ECO_WORK)/route_swaps_func.txt $(ECO_WORK)/route_swaps_shift.txt
 	$(ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_route_eco_func QSMP_ECO_MODE=func \
-		QSMP_ECO_IN=$(RESULTS)/5_route_pre_eco.odb QSMP_ECO_OUT=$(RESULTS)/5_route_eco_func.odb
-	test -f $(RESULTS)/5_route_eco_func.odb
+		QSMP_ECO_IN=$(RESULTS)/5_route_pre_eco.odb QSMP_ECO_SWAPS=$(ECO_WORK)/route_swaps_func.txt
+	openroad -python -exit $(ROOT)/flow/scripts/eco_route_swap.py $(RESULTS)/5_route_pre_eco.odb \
+		$(ECO_WORK)/route_swaps_func.txt $(RESULTS)/5_route_eco_func.odb
 	$(ROUTE_ECO_RUN) RUN_LOG_NAME_STEM=5_route_eco_shift QSMP_ECO_MODE=shift \
-		QSMP_ECO_IN=$(RESULTS)/5_route_eco_func.odb QSMP_ECO_OUT=$(RESULTS)/5_route_eco_shift.odb
-	test -f $(RESULTS)/5_route_eco_shift.odb
+		QSMP_ECO_IN=$(RESULTS)/5_route_eco_func.odb QSMP_ECO_SWAPS=$(ECO_WORK)/route_swaps_shift.txt
+	openroad -python -exit $(ROOT)/flow/scripts/eco_route_swap.py $(RESULTS)/5_route_eco_func.odb \
+		$(ECO_WORK)/route_swaps_shift.txt $(RESULTS)/5_route_eco_shift.odb
 	cp $(RESULTS)/5_route_eco_shift.odb $(RESULTS)/5_route.odb
 
 # Hold and setup of each mode at each corner, one session each, as sign-off

@@ -45,9 +45,14 @@ proc report_state {label} {
 }
 report_state before
 
+# The extraction rewrites the wires in the database and stores its RC
+# network there, and a database written from this session lost two M2
+# shapes in the GDS (run 16). This session therefore writes only the list of
+# swaps, and eco_route_swap.py applies it to the database as it was read.
+set swaps [open $::env(QSMP_ECO_SWAPS) w]
 if {[worst_hold] >= $margin} {
   utl::info FLW 961 "$mode $corner: no endpoint under $margin ps, database unchanged"
-  write_db $::env(QSMP_ECO_OUT)
+  close $swaps
   exit
 }
 
@@ -94,6 +99,7 @@ for {set round 0} {$round < 200} {incr round} {
     lassign $choice inst target master
     replace_cell $inst $target
     lappend swapped "[get_full_name $inst] $master -> [get_property $target name]"
+    puts $swaps "[get_full_name $inst] [get_property $target name]"
     incr progress
     # One swap per round on each endpoint, then the timing is read again.
     break
@@ -112,5 +118,5 @@ if {$left} {
 }
 
 # RESULT
+close $swaps
 report_state after
-write_db $::env(QSMP_ECO_OUT)
