@@ -20,7 +20,9 @@ with open(swaps) as handle:
         if len(fields) != 2:
             raise SystemExit(f"eco_route_swap: unparsed line: {line.rstrip()}")
         name, master_name = fields
-        inst = block.findInst(name)
+        # The timer gives the name as written in the netlist; the database
+        # keeps the brackets of a flattened name escaped.
+        inst = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
         master = db.findMaster(master_name)
         if inst is None or master is None:
             raise SystemExit(f"eco_route_swap: no instance {name} or master {master_name}")
