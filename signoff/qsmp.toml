@@ -146,7 +146,7 @@ max = 71.893
 
 # HAND-OFF VIEWS
 # make views writes them from the final database; the committed copies come
-# from run 14's layout.
+# from run 16's layout.
 [[rebuilt]]
 committed = "views/qsmp.lef"
 built = "build/views/qsmp.lef"

@@ -1397,10 +1397,6 @@ MACRO qsmp
      RECT  0 0 184.68 92.34 ;
     LAYER RVTP ;
      RECT  0 0 184.68 92.34 ;
-    LAYER SLVTN ;
-     RECT  0 0 184.68 92.34 ;
-    LAYER SLVTP ;
-     RECT  0 0 184.68 92.34 ;
     LAYER M1 ;
      RECT  0 0 184.68 92.34 ;
     LAYER M2 ;

@@ -1,0 +1,83 @@
+Run 16: scan_en held low from the clock tree on, and the route stage's hold check
+================================================================================
+
+Run 16 is a development run in a clean clone, started from run 14's placed
+database (``3_place`` and every stage before it, copied from run 14's build
+and marked newer than the checkout). Up to placement commit 943a29b has the
+same inputs as run 14's commit b26798f (constraints, RTL, floorplan, scan and
+placement scripts and settings), so its placement is run 14's. The run
+carried on with ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from the
+clock tree stage at 8 threads, with an empty HOME; the clone was moved to
+commit 7de64e0 before the global route stage, which changed only the
+``route_eco`` stage that follows the detailed route.
+
+That first pass ended in lvs failing on two M2 shapes missing from the GDS
+(``gds/wires``, at 166.434, 13.689 and 166.434, 86.751 um). ``route_eco`` had
+written its database from the session that extracted the parasitics, which
+rewrote the wires and stored the RC network (91 to 116 MB), although it
+changed no cell. Commit 5b5e8b2 makes that session write only its list of
+swaps and applies the list to the database as it was read
+(``eco_route_swap.py``). The clone was moved to it and the run carried on
+from ``route_eco``: ``make -C flow route_eco final hold_report``, ``make
+views``, ``signoff run signoff/qsmp.toml -j 8 --record`` and
+``scripts/own_signoff.sh``, the steps that ``make signoff`` runs after the
+layout.
+
+SIGNOFF_RESULT
+
+What changed against run 14
+---------------------------
+
+scan_en is free up to placement, as in run 14, so that the placement
+stage's ``buffer_ports`` and ``repair_design`` build its port buffer and
+tree, and is held low from the clock tree on (``cts_post.tcl``), as
+sign-off holds it in functional mode. The clock tree stage's setup repair
+then found no violation (run 14: 266 endpoints, mostly scan_en paths, about
+20 minutes, worst slack +0.3 ps after repair), and ended at +138.0 ps; the
+global route stage's found none either (run 14: 302, with 4 clones onto
+scan_en's port buffer).
+
+``route_eco`` read a worst hold of +21.3 ps at FF in both modes on the
+extracted detailed route, above its 21 ps, and changed nothing.
+
+Stage accounting (``make -C flow stage_cells``), final database:
+
+.. code-block:: none
+
+   class                           6_final
+   synthesized                       38350
+   scan flops                         4370
+   hold repair                        4350
+   clock tree                          666
+   port buffers                        145
+   scan port buffers                     8
+   lockup latches                        3
+   placement repair                   1747
+   tie cells                           682
+   placed                            50321
+   taps and end caps                  3628
+
+Hold cells by the endpoints they serve (``make -C flow hold_cells``,
+functional mode at FF):
+
+.. code-block:: none
+
+   class             cells chains endpoints   hold (ps)  delay (ps)  slack (ps)  masters
+   table                27     27        39        34.9        19.3        23.6  HB1xp67_ASAP7_75t_R 24 HB2xp67_ASAP7_75t_R 3
+   bank                116    108       226        31.1        20.7        22.2  HB1xp67_ASAP7_75t_R 114 HB2xp67_ASAP7_75t_R 2
+   port                 96     58        58         0.0        27.3           -  HB1xp67_ASAP7_75t_R 38 HB2xp67_ASAP7_75t_R 2 HB3xp67_ASAP7_75t_R 48 HB4xp67_ASAP7_75t_R 8
+   crossing              8      8        16         4.6        17.5        25.1  HB1xp67_ASAP7_75t_R 8
+   scan_other_leaf    2338   2188      2237         4.7        18.6        22.6  HB1xp67_ASAP7_75t_R 2113 HB2xp67_ASAP7_75t_R 209 HB3xp67_ASAP7_75t_R 14 HB4xp67_ASAP7_75t_R 2
+   scan_same_leaf     1619   1616      1671         4.8        17.0        25.4  HB1xp67_ASAP7_75t_R 1619
+   rest                146    139       143         4.6        19.7        23.8  HB1xp67_ASAP7_75t_R 128 HB4xp67_ASAP7_75t_R 11 HB3xp67_ASAP7_75t_R 6 HB2xp67_ASAP7_75t_R 1
+   total              4350
+
+FIGURES
+
+The RVT swap of ``route_eco``
+-----------------------------
+
+Run 16 needed no swap, so the swap path of ``route_eco`` did not run in it.
+It ran on a copy of run 15's routed database (functional mode at FF, 18.6
+ps before): SWAP_TEST. That copy was not taken through the final stage or
+sign-off.

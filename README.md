@@ -12,7 +12,7 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 14, drawn by `make -C flow
+The picture is the final layout of run 16, drawn by `make -C flow
 layout_picture` with the standard cells coloured by unit, the macros white,
 the pins marked by side and the supply mesh left out.
 
@@ -26,21 +26,19 @@ built ones, and the project's own scripts passed 8 of 8. That is run 12 in
 [runs/](runs/README.rst). The RTL is frozen at the state of commit 026c43a,
 and the outline (184.68 by 92.34 um) is a goal of the locked limits.
 
-Release 1.1 is **in progress and not signed off**. Commit b26798f changes
-the flow to take back the area and power that release 1.0's hold repair cost
-(runs 13 and 14, section "Release 1.1" below). `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of it is run 14, which ended in
-`SIGNOFF FAIL` on two checks: rebuilt, because the committed views were
-still release 1.0's (run 14's views are now committed), and electrical,
-because five loads of scan_en's port buffer reach 326.4 ps of transition at
-FF against 320 ps. The two slew items now stand in signoff/pending, and
-run 14's views and figures are committed. `signoff run` with the
-configuration of commit e7f3e38 on run 14's build (not a clean-checkout
-`make signoff`) ended in `SIGNOFF OPEN qsmp (not signed off): 28 passed;
-open: electrical`, with rebuilt and record passing. The fix and the release
-sign-off run of release 1.1 are still to come. The table below gives run 14's figures, on
-the layout of commit b26798f, unless a row says otherwise; release 1.0's are
-in its section.
+Release 1.1 is **in progress and not signed off**: its release sign-off
+run has not been made. Its flow takes back the area and power that release
+1.0's hold repair cost (runs 13 to 16, section "Release 1.1" below). Run 14,
+the clean-checkout record run of commit b26798f, left one check open (the
+transition at FF on scan_en's port buffer, loaded by the setup repair of
+scan_en paths). Run 15 (commit 7be7eb4) held scan_en low from synthesis on,
+which left the 4,370 scan enables unbuffered and failed. Run 16 holds it low
+from the clock tree on and adds the route stage's hold check
+(`route_eco`): a development run from run 14's placement in a clean clone
+of the flow's commit, with the layout, views and sign-off of commit 5b5e8b2,
+which ended in `RUN16_VERDICT`. Its views and figures are committed, and
+signoff/pending is empty and removed. The table below gives run 16's
+figures unless a row says otherwise; release 1.0's are in its section.
 
 ## Targets and results
 
