@@ -8,10 +8,16 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-The figures below come from run 14 (``make signoff SIGNOFF_ARGS=--record``
-from a clean clone of commit b26798f), whose record is "Run 14: record of
-the hold recovery" in runs/. Run 14 built the layout of release 1.1, whose
-own release sign-off run is still to come; release 1.0 is run 12.
+The committed views are run 16's, whose record is "Run 16: scan_en held low
+from the clock tree on, and the route stage's hold check" in runs/. Run 16
+kept run 14's placement and changed the layout from the clock tree on, so
+the figures below come from run 14 (``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of commit b26798f, record "Run 14: record of the hold
+recovery") where a line says so, and from run 16 in the table of estimates
+and the views section. Run 16's record compares the two: clock insertion,
+skew and the mean arrivals at the port registers moved by at most 1.0 ps,
+and the port register skew by 0.6 ps. Release 1.1's own release sign-off run is still to come; release
+1.0 is run 12.
 
 The timing models and the layout changed from release 1.0 to release 1.1,
 while the pins, the abstract and the port budgets did not. The committed LEF
@@ -494,7 +500,7 @@ The figures that rest on them are estimates.
    :header-rows: 1
 
    * - figure
-     - run 14
+     - run 16
      - rests on
    * - power
      - 71.0 mW at TT on the workload run, 62.3 mW of it in the macros
@@ -504,8 +510,8 @@ The figures that rest on them are estimates.
      - 1.74% VDD, 1.88% VSS
      - the same macro power, and ideal sources on every M9 strap
    * - timing of paths through the macros
-     - within the block's worst slacks, setup +136.8 ps (SS) and hold
-       +21.2 ps (FF) in func
+     - within the block's worst slacks, setup +139.7 ps (SS) and hold
+       +21.3 ps (FF) in func
      - the typical view at every corner, derated by 10%
    * - LVS
      - pass
@@ -565,7 +571,7 @@ clock-to-output figure at the ports with flat timing of the final netlist
 and SPEF at the same corner, and fails a model that differs by more than
 5 ps. The model reads its output driver's table at the port load but leaves
 out the port's own wire, which moves a clock-to-output by up to about 3 ps.
-In run 14 the worst difference was 1.8 ps (func SS). Integration should note
+In run 16 the worst difference was 1.8 ps (func SS). Integration should note
 these limits of the models:
 
 - The models carry no OCV derate. The chip applies the 5% derate and the
@@ -583,7 +589,7 @@ these limits of the models:
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 14 there were none; in release 1.0 the
+if one of them drives a load. In run 16 there were none; in release 1.0 the
 480 such drivers were the outputs of the clock tree's dummy loads, which the
 tree no longer has.
 

@@ -23,7 +23,23 @@ views``, ``signoff run signoff/qsmp.toml -j 8 --record`` and
 ``scripts/own_signoff.sh``, the steps that ``make signoff`` runs after the
 layout.
 
-SIGNOFF_RESULT
+Sign-off of that second pass, with run 14's views and the two pending rows
+still in the clone:
+
+.. code-block:: none
+
+   FAIL  rebuilt      0 of 6 items passed, 1 s
+   FAIL  electrical   13 of 15 items passed, 152 s
+           fail pending/slew/func/FF: nothing fails under the pending row qsmp:electrical:slew/func/FF: remove the row
+           fail pending/slew/shift/FF: nothing fails under the pending row qsmp:electrical:slew/shift/FF: remove the row
+   PASS  lvs          7 of 7 items passed, 237 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL qsmp (not signed off): 26 passed; failed: electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Both failures were the committed state's, not the layout's: no pin is over
+its transition limit any more, so the pending rows had to go, and the views
+were run 14's. Run 16's views and recorded figures are committed, and
+signoff/pending is removed (commit f820095). SECOND_RUN
 
 What changed against run 14
 ---------------------------
@@ -72,12 +88,78 @@ functional mode at FF):
    rest                146    139       143         4.6        19.7        23.8  HB1xp67_ASAP7_75t_R 128 HB4xp67_ASAP7_75t_R 11 HB3xp67_ASAP7_75t_R 6 HB2xp67_ASAP7_75t_R 1
    total              4350
 
-FIGURES
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 16
+   * - setup func / shift, SS
+     - +136.8 / +708.7 ps
+     - +139.7 / +706.6 ps
+   * - hold SS / TT / FF, both modes (flow and sign-off equal)
+     - +41.3 / +31.7 / +21.2 ps
+     - +41.3 / +31.8 / +21.3 ps
+   * - placed cells
+     - 50,333
+     - 50,321
+   * - cell area
+     - 6,445.0 um2
+     - 6,441.5 um2
+   * - power at TT (standard cells)
+     - 71.013 mW (8.671)
+     - 71.012 mW (8.67)
+   * - wire length
+     - 234,478 um
+     - 234,440 um
+   * - worst transition at FF, against 320 ps
+     - 326.4 ps (fail)
+     - within the limit
+   * - insertion clk_core / clk_div2 / clk_div4, SS
+     - 263.6 / 263.1 / 266.6 ps
+     - 263.4 / 263.8 / 266.7 ps
+   * - skew clk_core / clk_div2 / clk_div4 / clk_ring, SS
+     - 38.6 / 20.7 / 39.0 / 7.6 ps
+     - 38.6 / 20.6 / 38.6 / 7.9 ps
+   * - mean clock arrival at the port registers, func SS: clk_core / clk_div2 / clk_div4 / clk_ring
+     - 232.6 / 234.7 / 236.3 / 136.9 ps
+     - 232.5 / 235.3 / 236.5 / 137.9 ps
+   * - clock-path transition SS / TT / FF
+     - 52.6 / 37.0 / 31.0 ps
+     - 52.7 / 37.0 / 31.1 ps
+   * - crossing skew, worst
+     - 15.8 ps
+     - 16.0 ps
+   * - port register skew, worst
+     - 14.3 ps
+     - 14.9 ps
+   * - SLVT share
+     - 0.06%
+     - 0.00% (LVT 15,620, RVT 34,701)
+   * - static IR drop (estimate)
+     - 1.74% VDD, 1.88% VSS
+     - 1.74% VDD, 1.88% VSS
+   * - timing models against flat timing
+     - worst 1.8 ps (func SS)
+     - worst 1.8 ps (func SS)
+
+The project's own scripts passed 8 of 8: scan shift through 8 chains of 546
+or 547, no unknown control output after reset, latency K = 10 clk_div2
+cycles and a 12-cycle loop, the floorplan, SLVT and clock scripts.
+
+The SLVT cells of run 14 were the setup repair's, on scan_en paths; with
+those paths left alone the block has none.
 
 The RVT swap of ``route_eco``
 -----------------------------
 
 Run 16 needed no swap, so the swap path of ``route_eco`` did not run in it.
 It ran on a copy of run 15's routed database (functional mode at FF, 18.6
-ps before): SWAP_TEST. That copy was not taken through the final stage or
+ps before): it swapped ``u_hist/lanes[1].stage_row[0]`` and
+``u_xfer/quad_data[12]`` (SDFHx1, LVT to RVT), and the shift-mode session,
+which read the database that ``eco_route_swap.py`` had written, found 21.1
+ps. That copy was not taken through the final stage or
 sign-off.

@@ -11,7 +11,9 @@ the clock trees of a stage at each corner. From run 10 on, ``route`` runs the
 global route, then ``make -C flow eco`` (hold repair of each mode at FF on the
 globally routed database), then the detailed route, and ``make signoff`` ends
 the layout with ``make -C flow hold_report``. From run 13 on, that eco is the
-only hold repair.
+only hold repair before the detailed route; from run 16 on, ``route`` ends
+with ``make -C flow route_eco``, which swaps cells of any path still under
+21 ps of hold at FF to RVT.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,16 @@ only hold repair.
      - 0
      - 6,431.4 (50,292 cells)
      - SIGNOFF FAIL on electrical (4,371 scan enables on the bare scan_en port, which held low from synthesis was never buffered) and rebuilt (run 14's views); hold under the flow's 20 ps at one bank input; 2 h 52 min
+   * - `16 <16_record.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` steps from run 14's placement, in a clean clone
+     - +139.7
+     - 0
+     - +21.3 (FF)
+     - 0
+     - 0
+     - 6,441.5 (50,321 cells)
+     - transition met at FF; SIGNOFF FAIL only on the committed state (pending rows with nothing under them, run 14's views), both corrected in commit f820095; RUN16_SECOND
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -186,9 +198,9 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 14, against which later runs are compared. ``crossing_skew.rpt`` is the
-crossing-skew report of run 14, a hand-off item. ``layout.png`` is run 14's
-final layout, identical to run 13's.
+run 16, against which later runs are compared. ``crossing_skew.rpt`` is the
+crossing-skew report of run 16, a hand-off item. ``layout.png`` is run 16's
+final layout.
 
 .. image:: placed.png
 
@@ -201,6 +213,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 14's final database, drawn by ``make -C flow
+The layout picture is run 16's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit and the supply mesh left
 out.

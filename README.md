@@ -56,23 +56,23 @@ typical-only models, to which sign-off adds the locked per-macro figures
 | equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
 | fixed latency | at most 24 core cycles, identical | K = 10 clk_div2 cycles, 21 or 22 core cycles, from the bench's block lines | own check_latency | met |
 | tracking loop | at most 14 core cycles | 12 | own check_latency | met |
-| setup, 1.0 GHz, SS with OCV | no violation; release 1.1: func at least +130 ps, shift at least +700 ps | +136.8 ps (func), +708.7 ps (shift) | signoff slack | met |
-| hold, every mode and corner | no violation; the flow keeps 20 ps | func +41.3 / +31.7 / +21.2, shift +41.3 / +31.7 / +21.2 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
-| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.1: at most 51,000 | 50,333 plus 16 macros (release 1.0: 53,620) | signoff placement, goals | met |
-| cell area | release 1.1: below release 1.0's 6,836.65 um2 | 6,445.0 um2 | signoff placement, goals | met |
+| setup, 1.0 GHz, SS with OCV | no violation; release 1.1: func at least +130 ps, shift at least +700 ps | +139.7 ps (func), +706.6 ps (shift) | signoff slack | met |
+| hold, every mode and corner | no violation; the flow keeps 20 ps | func +41.3 / +31.8 / +21.3, shift +41.3 / +31.8 / +21.3 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
+| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.1: at most 51,000 | 50,321 plus 16 macros (release 1.0: 53,620) | signoff placement, goals | met |
+| cell area | release 1.1: below release 1.0's 6,836.65 um2 | 6,441.5 um2 | signoff placement, goals | met |
 | outline | 184.68 x 92.34 um (17,053 um2), locked goal | 17,053.4 um2 | signoff goals | met |
-| starting utilization | 53% | 53.0% from synthesis, 56.5% final | own check_floorplan, signoff | met |
-| SLVT share | at most 25% | 0.06% | own check_slvt | met |
-| insertion delay | 350 ps clk_core, 420 ps divided | 263.6 / 263.1 / 266.6 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
-| skew in each domain | 80 ps | 38.6 / 20.7 / 39.0 / 7.6 ps (with clk_ring, SS) | own check_clock_tree | met |
-| crossing skew | 80 ps (trim target 40 ps) | 15.8 ps worst | own check_crossing_skew | met |
-| clock-path transition | 60 ps at every corner and mode (SDC); release 1.1: at most 54 ps at SS | 52.6 ps worst (SS), 37.0 (TT), 31.0 (FF), every tree pin in both modes | own check_clock_slew | met |
-| port register skew | signoff's bars | 14.3 ps worst | signoff clocks | met |
+| starting utilization | 53% | 53.0% from synthesis, 56.4% final | own check_floorplan, signoff | met |
+| SLVT share | at most 25% | 0.00% (no SLVT cell) | own check_slvt | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 263.4 / 263.8 / 266.7 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 38.6 / 20.6 / 38.6 / 7.9 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 16.0 ps worst | own check_crossing_skew | met |
+| clock-path transition | 60 ps at every corner and mode (SDC); release 1.1: at most 54 ps at SS | 52.7 ps worst (SS), 37.0 (TT), 31.1 (FF), every tree pin in both modes | own check_clock_slew | met |
+| port register skew | signoff's bars | 14.9 ps worst | signoff clocks | met |
 | scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
 | static IR drop | 2.5% per rail | 1.74% VDD, 1.88% VSS | signoff ir | met (estimate) |
-| routing | M1 to M7, no violation | 0 violations, 234,478 um | signoff routing | met |
-| transition, capacitance, fanout | Liberty and SDC limits | 326.4 ps at 5 loads of scan_en's port buffer against 320 ps at FF | signoff electrical | **not met** (pending) |
+| routing | M1 to M7, no violation | 0 violations, 234,440 um | signoff routing | met |
+| transition, capacitance, fanout | Liberty and SDC limits | no pin over its limit in either mode at any corner | signoff electrical | met |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
 | hand-off views | read back; models within 5 ps of flat timing | worst model difference 1.8 ps (func SS); LEF, Liberty, netlist and SPEF read back | make views | met |
 | power | estimate; release 1.1: below release 1.0's 71.894 mW | 71.0 mW at TT, 62.3 mW of it in the macros and 8.67 mW in the standard cells (release 1.0: 71.9, 9.55) | signoff power, goals | met (estimate) |
@@ -135,9 +135,12 @@ Release 1.1 takes back the cells, area and power that release 1.0 spent on
 hold repair, with the RTL and testbench unchanged. Run 13 classed release
 1.0's 7,174 hold cells by the endpoints they serve and built the fixes on
 run 12's placement; run 14 is the clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of commit b26798f, which carries them
+SIGNOFF_ARGS=--record` of commit b26798f, which carries them; runs 15 and
+16 close the transition that run 14 left open
 ([runs/13_hold_recovery.rst](runs/13_hold_recovery.rst),
-[runs/14_record.rst](runs/14_record.rst)). What changed, and why:
+[runs/14_record.rst](runs/14_record.rst),
+[runs/15_record.rst](runs/15_record.rst),
+[runs/16_record.rst](runs/16_record.rst)). What changed, and why:
 
 - Hold is repaired once, at global route, one mode and corner at a time.
   Release 1.0 repaired it at the clock tree stage with both corners loaded,
@@ -160,26 +163,35 @@ SIGNOFF_ARGS=--record` of commit b26798f, which carries them
 - Scan order was left alone: along a chain the hold gains of reordering add
   up to at most a domain's skew, and nearly every scan input lacks a few ps
   against the 20 ps margin on its own.
+- scan_en is free up to placement, where the port buffering and the
+  electrical repair build its tree (they skip an input under case
+  analysis, which left the scan enables unbuffered in run 15), and held low
+  from the clock tree on, as sign-off holds it, so that the setup repair no
+  longer loads its port buffer (run 14: 326.4 ps at FF against 320 ps).
+- A last stage after the detailed route (`make -C flow route_eco`) reads
+  hold at FF in each mode on the extracted route and swaps cells of any
+  path under 21 ps to their RVT flavour, which changes no wire. Run 15
+  ended at 18.6 ps at one bank input; on a copy of its routed database the
+  stage took it to 21.1 ps with two swaps. Run 16 needed none.
 
-| figure | release 1.0 (run 12) | run 14 |
-|---|---|---|
-| placed cells | 53,620 | 50,333 |
-| hold cells | 7,174 | 4,350 |
-| clock tree cells | 1,145 | 666 |
-| cell area | 6,836.6 um2 | 6,445.0 um2 |
-| power at TT (standard cells) | 71.894 mW (9.552) | 71.013 mW (8.671) |
-| clock-path transition, SS | 58.7 ps | 52.6 ps |
+| figure | release 1.0 (run 12) | run 14 | run 16 |
+|---|---|---|---|
+| placed cells | 53,620 | 50,333 | 50,321 |
+| hold cells | 7,174 | 4,350 | 4,350 |
+| clock tree cells | 1,145 | 666 | 666 |
+| cell area | 6,836.6 um2 | 6,445.0 um2 | 6,441.5 um2 |
+| power at TT (standard cells) | 71.894 mW (9.552) | 71.013 mW (8.671) | 71.012 mW (8.67) |
+| clock-path transition, SS | 58.7 ps | 52.6 ps | 52.7 ps |
+| worst transition at FF against 320 ps | pass | 326.4 ps (fail) | pass |
 
 What stays open:
 
-- The data transition at FF fails at five loads of scan_en's port buffer
-  (326.4 ps against 320 ps). The global route stage's setup repair cloned
-  buffers onto that net for scan_en paths that the flow's constraints time
-  at the core clock and sign-off holds constant in both modes. A
-  repair_design pass after the hold repair, tried on run 13's database,
-  found nothing to repair on the global-route estimate, so the fix belongs
-  at the cause, in the flow's constraints or its setup repair.
-- The release sign-off run of release 1.1 has not been made.
+- The release sign-off run of release 1.1 (`make signoff
+  SIGNOFF_ARGS=--release` from a clean checkout) has not been made. Run 16
+  is a development run: its placement is run 14's, copied, and the flow
+  from the clock tree on ran in a clean clone of the flow's commit.
+- The RVT swap of `route_eco` ran only on a copy of run 15's database; no
+  layout that needed it has been through the final stage and sign-off.
 - The estimates of release 1.0 stay estimates.
 
 ## Closed and open
@@ -191,22 +203,23 @@ coverage and mutants in CI, unit tests of the limits that the bench cannot
 reach, the constraints of both modes with a clock-path transition limit,
 the flow from synthesis to GDS with its floorplan, grid, scan, clock-tree,
 per-mode hold repair and report scripts, the whole sign-off with the
-project's own scripts (runs 11, 12 and 14), the hand-off views (`make views`, committed
+project's own scripts (runs 11, 12, 14 and 16), the hand-off views (`make views`, committed
 LEF and Liberty under `views/`), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and release 1.0 (run 12). For release 1.1:
 the accounting and classification of the hold cells, the flow changes and
-their record run (runs 13 and 14), and the formal proofs of the three
-surviving mutants. signoff/pending lists the one open check, the data
-transition at FF on scan_en's port buffer (two items, func and shift). The crossing-skew script
-(`scripts/check_crossing_skew.py`) is a hand-off item, and its report from
-run 14 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
+their runs (13 to 16), the transition at FF on scan_en's tree (run 16), and
+the formal proofs of the three surviving mutants. Open for release 1.1: its
+release sign-off run from a clean checkout. There is no pending row. The
+crossing-skew script (`scripts/check_crossing_skew.py`) is a hand-off item,
+and its report from run 16 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- The data transition at FF fails at five loads of scan_en's port buffer
-  (326.4 ps against 320 ps, signoff/pending), on the layout of run 14.
+- Release 1.1 has no release sign-off run yet; run 16 started from run 14's
+  placement, and the `route_eco` swap path has not been through a final
+  stage and sign-off on any layout.
 - Three control mutants survive the bench (a histogram bank's read enable
   forced on, twice, and the clk_div2 port's acknowledge clear). Each is now
   proven equivalent by a formal miter of its enclosing unit
@@ -220,10 +233,11 @@ Open and weak points:
   because no bump positions are known.
 - The timing models carry no OCV derate and give clock-to-output for the
   late side only; the integration notes say what the chip must add.
-- Nearly every scan input still carries one hold cell (3,957 of 4,350):
+- Nearly every scan input still carries one hold cell (3,957 of 4,350 in run
+  16, as in run 14):
   clock-to-Q into the next flop's SI leaves a few ps short of the flow's
   20 ps margin at FF.
-- The worst hold at FF is 21.2 ps, 1.2 ps above the flow's margin.
+- The worst hold at FF is 21.3 ps, 1.3 ps above the flow's margin (run 16).
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
