@@ -39,7 +39,21 @@ still in the clone:
 Both failures were the committed state's, not the layout's: no pin is over
 its transition limit any more, so the pending rows had to go, and the views
 were run 14's. Run 16's views and recorded figures are committed, and
-signoff/pending is removed (commit f820095). SECOND_RUN
+signoff/pending is removed (commit f820095). That commit was checked out in
+a second clone whose build folder is run 16's, and ``signoff run
+signoff/qsmp.toml -j 8 --out`` (a folder of its own, so that run 16's stayed
+whole) read run 16's layout and views:
+
+.. code-block:: none
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  electrical   13 of 13 items passed, 234 s
+   PASS  lvs          7 of 7 items passed, 432 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS qsmp: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+This is the committed state signed off on run 16's layout, not a
+clean-checkout ``make signoff``, and not under the release bars.
 
 What changed against run 14
 ---------------------------

@@ -187,7 +187,7 @@ with ``make -C flow route_eco``, which swaps cells of any path still under
      - 0
      - 0
      - 6,441.5 (50,321 cells)
-     - transition met at FF; SIGNOFF FAIL only on the committed state (pending rows with nothing under them, run 14's views), both corrected in commit f820095; RUN16_SECOND
+     - transition met at FF; SIGNOFF FAIL only on the committed state (pending rows with nothing under them, run 14's views), both corrected in commit f820095, with which ``signoff run`` on run 16's build ends in SIGNOFF PASS (29 passed); own scripts 8 of 8
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density

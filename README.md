@@ -35,9 +35,14 @@ scan_en paths). Run 15 (commit 7be7eb4) held scan_en low from synthesis on,
 which left the 4,370 scan enables unbuffered and failed. Run 16 holds it low
 from the clock tree on and adds the route stage's hold check
 (`route_eco`): a development run from run 14's placement in a clean clone
-of the flow's commit, with the layout, views and sign-off of commit 5b5e8b2,
-which ended in `RUN16_VERDICT`. Its views and figures are committed, and
-signoff/pending is empty and removed. The table below gives run 16's
+of the flow's commit (the flow of commit 5b5e8b2). Its first sign-off
+failed only on the committed state (run 14's views, and pending rows under
+which nothing failed any more); with run 16's views and figures committed
+and signoff/pending removed (commit f820095), `signoff run` on run 16's
+build ended in `SIGNOFF PASS qsmp: 29 passed`, with rebuilt and record
+passing, and the project's own scripts passed 8 of 8. That is not yet a
+release sign-off: it was not a clean-checkout `make signoff` and not under
+the release bars. The table below gives run 16's
 figures unless a row says otherwise; release 1.0's are in its section.
 
 ## Targets and results
