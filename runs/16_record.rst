@@ -21,7 +21,8 @@ swaps and applies the list to the database as it was read
 from ``route_eco``: ``make -C flow route_eco final hold_report``, ``make
 views``, ``signoff run signoff/qsmp.toml -j 8 --record`` and
 ``scripts/own_signoff.sh``, the steps that ``make signoff`` runs after the
-layout.
+layout. Commit 1623eac, made while the run went on, changed only the swap
+path, which run 16 did not take.
 
 Sign-off of that second pass, with run 14's views and the two pending rows
 still in the clone:
