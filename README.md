@@ -107,7 +107,7 @@ from it equal the committed ones, so rebuilt passes with no entry
 differing.
 
 The release contains, as they stand in commit ad9d801 (later commits carry
-run 14's views, report and figures in the same places):
+run 16's views, report and figures in the same places):
 
 | item | where |
 |---|---|
