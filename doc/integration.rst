@@ -8,27 +8,22 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-The committed views are run 16's, whose record is "Run 16: scan_en held low
-from the clock tree on, and the route stage's hold check" in runs/. Run 16
-kept run 14's placement and changed the layout from the clock tree on, so
-the figures below come from run 14 (``make signoff SIGNOFF_ARGS=--record``
-from a clean clone of commit b26798f, record "Run 14: record of the hold
-recovery") where a line says so, and from run 16 in the table of estimates
-and the views section. Run 16's record compares the two: clock insertion,
-skew and the mean arrivals at the port registers moved by at most 1.0 ps,
-and the port register skew by 0.6 ps. Release 1.1's own release sign-off run is still to come; release
-1.0 is run 12.
+The committed views and the figures below are run 16's, whose record is
+"Run 16: scan_en held low from the clock tree on, and the route stage's hold
+check" in runs/. Release 1.1's own release sign-off run is still to come.
+Release 1.0 is run 12.
 
 The timing models and the layout changed from release 1.0 to release 1.1,
 while the pins, the abstract and the port budgets did not. The committed LEF
 is byte-identical to release 1.0's, and every Liberty model differs. The
 hold repair now stops at the port budgets, where release 1.0 had spent cells
 beyond them, so every input's hold figure against the clk_core pin rose, by
-22 to 109 ps, to at most 132 ps at SS (scan_in[6]) and 88 ps at FF
+22 to 109 ps, to at most 133 ps at SS (scan_in[6]) and 89 ps at FF
 (adc_data[39]), and the setup figures fell by up to 123 ps. The hold figures
 stay below the block's internal clock arrival given below, so the ADC's
-clock, balanced to that arrival, covers them within the same budgets. The
-clock trees are about 10 ps longer, and the macros are now the earliest
+clock, balanced to that arrival, covers them within the same budgets. At SS
+the latest register of clk_core, clk_div2 and clk_div4 is 6 to 16 ps later,
+and the macros are now the earliest
 sinks of their domains. A chip that was timed against the release 1.0
 models must be timed again against the new ones.
 
@@ -69,7 +64,7 @@ clk_ring.
 Port delays are counted from each clock's mean arrival at the block's own
 registers, not from the clock pin. For the ADC this means that the ADC's
 launching clock must be balanced to clk_core as it arrives inside the block.
-In run 14 that arrival was, from the clk_core pin:
+In run 16 that arrival was, from the clk_core pin:
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +76,21 @@ In run 14 that arrival was, from the clk_core pin:
    * - clk_core
      - 232.5
      - 141.7
-     - 263.6
+     - 263.4
    * - clk_div2
-     - 234.7
-     - 138.9
-     - 263.1
+     - 235.3
+     - 139.4
+     - 263.8
    * - clk_div4
-     - 236.0
-     - 136.3
-     - 266.6
+     - 236.5
+     - 136.6
+     - 266.7
    * - clk_ring (from its own pin)
-     - 136.8
-     - 76.6
-     - 150.5
+     - 137.9
+     - 77.1
+     - 151.9
 
-In func mode the port registers of each domain lie within 8.3 ps of that
+In func mode the port registers of each domain lie within 8.1 ps of that
 mean at every corner.
 
 Forwarded clock and the east port
@@ -115,9 +110,9 @@ on clk_east and the data keeping their relative delay across the channel, so
 clk_east must be routed with east_* as one matched bundle.
 
 clk_east is balanced at its pin to the mean clk_div2 arrival at the 82 east
-registers, +6.9 ps at SS and +2.3 ps at FF in run 14. Its latency from the
-clk_core pin was 243.7 ps at SS and 142.9 ps at FF. In func mode every
-output met setup with at least +333.1 ps at SS (+737.4 ps on the east
+registers, +6.8 ps at SS and +2.2 ps at FF in run 16. Its latency from the
+clk_core pin was 244.4 ps at SS and 143.5 ps at FF. In func mode every
+output met setup with at least +332.8 ps at SS (+738.7 ps on the east
 outputs) and hold with at least +27.7 ps at FF.
 
 The phase of clk_div2 against clk_core is arbitrary after power-up, so the
@@ -215,7 +210,7 @@ at most. With scan_mode high both divider gates pass every clk_core edge and
 the ring node runs on clk_core, so clk_ring is not needed and clk_east follows
 clk_core. The shift constraints give the tester 40% of the 10 ns period at
 each end (4.0 ns input and output delay on every port). The shift simulation
-of run 14 held both resets high and found no wrong sample in any chain.
+of run 16 held both resets high and found no wrong sample in any chain.
 
 The divider flops, both reset synchronizers and the first stage of each of
 the eleven two-flop synchronizers are outside the chains. Capture with
@@ -379,7 +374,7 @@ straps at a 5.4 um pitch, and M7 landing straps under the M9 straps. Each
 macro has its own M5 straps at a 1.35 um pitch across its M4 supply bars.
 
 The static IR drop was computed with every M9 pin shape of each rail as an
-ideal source, because no bump positions are known. Run 11 read 1.74%
+ideal source, because no bump positions are known. Run 16 read 1.74%
 (12.2 mV) on VDD and 1.88% (13.2 mV) on VSS, both at the table
 lanes[2].u_lane/tables[1], against the specification's 2.5% (17.5 mV at
 0.7 V). The drop of the chip's grid up to these straps adds to those figures,
@@ -479,7 +474,7 @@ Latency and pulse index
 The latency from the ADC word that holds a block's last pulse to that block's
 first east word is exactly 10 clk_div2 cycles from the first clk_div2 edge
 after the sampling edge, which is 21 or 22 clk_core cycles. It is the same
-for every delivered block, at every pulse rate and after every reset. Run 11
+for every delivered block, at every pulse rate and after every reset. Run 16
 read 21 or 22 core cycles on each of the 1,929 blocks delivered by the
 testbench.
 
