@@ -8,10 +8,10 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-The committed views and the figures below are run 16's, whose record is
-"Run 16: scan_en held low from the clock tree on, and the route stage's hold
-check" in runs/. Release 1.1's own release sign-off run is still to come.
-Release 1.0 is run 12.
+This is release 1.1, signed off by run 17 ("Run 17: release 1.1" in
+runs/), a clean-checkout release run that reproduced run 16's layout file
+for file. The committed views and the figures below are run 16's, and so
+equal run 17's. Release 1.0 is run 12.
 
 The timing models and the layout changed from release 1.0 to release 1.1,
 while the pins, the abstract and the port budgets did not. The committed LEF

@@ -188,6 +188,26 @@ with ``make -C flow route_eco``, which swaps cells of any path still under
      - 0
      - 6,441.5 (50,321 cells)
      - transition met at FF; SIGNOFF FAIL only on the committed state (pending rows with nothing under them, run 14's views), both corrected in commit f820095, with which ``signoff run`` on run 16's build ends in SIGNOFF PASS (29 passed); own scripts 8 of 8
+   * - `17 <17_release.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit dd83243
+     - +139.7
+     - 0
+     - +21.3 (FF)
+     - 0
+     - 0
+     - 6,441.5 (50,321 cells)
+     - release 1.1: SIGNOFF PASS (29 passed) under the release bars, goals judged; own scripts 8 of 8; every database equal to run 16's
+   * - 18 (in `17 <17_release.rst>`_)
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit dd83243, beside run 17
+     - +139.7
+     - 0
+     - +21.3 (FF)
+     - 0
+     - 0
+     - 6,441.5 (50,321 cells)
+     - SIGNOFF PASS (28 passed, record N/A while recording); signoff.csv written byte-identical to the committed one; own scripts 8 of 8
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -198,9 +218,10 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 16, against which later runs are compared. ``crossing_skew.rpt`` is the
-crossing-skew report of run 16, a hand-off item. ``layout.png`` is run 16's
-final layout.
+run 16 and again, byte for byte, in run 18 from a clean checkout, against
+which later runs are compared. ``crossing_skew.rpt`` is the crossing-skew
+report of runs 16 and 17 (equal), a hand-off item. ``layout.png`` is the
+final layout of runs 16 and 17 (equal).
 
 .. image:: placed.png
 
@@ -213,6 +234,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 16's final database, drawn by ``make -C flow
+The layout picture is run 17's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit and the supply mesh left
 out.

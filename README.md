@@ -12,11 +12,20 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 16, drawn by `make -C flow
+The picture is the final layout of run 17, drawn by `make -C flow
 layout_picture` with the standard cells coloured by unit, the macros white,
 the pins marked by side and the supply mesh left out.
 
-The block is **signed off and released as 1.0**: `make signoff
+The block is **signed off and released as 1.1**: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit dd83243 (run 17)
+ended in `SIGNOFF PASS qsmp: 29 passed` under the release bars, with the
+goals of release 1.1 (placed cells, cell area, power) judged by sign-off,
+and the project's own scripts passed 8 of 8. Release 1.1 takes back the
+cells, area and power that release 1.0 spent on hold repair, with the RTL
+and testbench unchanged (section "Release 1.1" below). The table below
+gives run 17's figures; release 1.0's are in its section.
+
+Release 1.0 (run 12) stays signed off: `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of commit ad9d801 rebuilt it
 from the RTL to GDS, built and checked the hand-off views, and ended in
 `SIGNOFF PASS qsmp: 29 passed` under the release bars (lock, frozen,
@@ -26,30 +35,11 @@ built ones, and the project's own scripts passed 8 of 8. That is run 12 in
 [runs/](runs/README.rst). The RTL is frozen at the state of commit 026c43a,
 and the outline (184.68 by 92.34 um) is a goal of the locked limits.
 
-Release 1.1 is **in progress and not signed off**: its release sign-off
-run has not been made. Its flow takes back the area and power that release
-1.0's hold repair cost (runs 13 to 16, section "Release 1.1" below). Run 14,
-the clean-checkout record run of commit b26798f, left one check open (the
-transition at FF on scan_en's port buffer, loaded by the setup repair of
-scan_en paths). Run 15 (commit 7be7eb4) held scan_en low from synthesis on,
-which left the 4,370 scan enables unbuffered and failed. Run 16 holds it low
-from the clock tree on and adds the route stage's hold check
-(`route_eco`): a development run from run 14's placement in a clean clone
-of the flow's commit (the flow of commit 5b5e8b2). Its first sign-off
-failed only on the committed state (run 14's views, and pending rows under
-which nothing failed any more); with run 16's views and figures committed
-and signoff/pending removed (commit f820095), `signoff run` on run 16's
-build ended in `SIGNOFF PASS qsmp: 29 passed`, with rebuilt and record
-passing, and the project's own scripts passed 8 of 8. That is not yet a
-release sign-off: it was not a clean-checkout `make signoff` and not under
-the release bars. The table below gives run 16's
-figures unless a row says otherwise; release 1.0's are in its section.
-
 ## Targets and results
 
 Power and IR drop are estimates: they rest on the macros' abstract,
 typical-only models, to which sign-off adds the locked per-macro figures
-(runs/10 gives the breakdown).
+(the run 10 record gives the breakdown). Figures are run 17's.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -106,8 +96,8 @@ from the synthesized netlist to the final database, has run 11's checksum
 from it equal the committed ones, so rebuilt passes with no entry
 differing.
 
-The release contains, as they stand in commit ad9d801 (later commits carry
-run 16's views, report and figures in the same places):
+The release contains, as they stand in commit ad9d801 (release 1.1 carries
+its own views, report and figures in the same places):
 
 | item | where |
 |---|---|
@@ -136,16 +126,27 @@ What stays open or estimated in release 1.0:
 
 ## Release 1.1
 
+Release 1.1 is the state of commit dd83243, signed off by run 17: `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean clone of that
+commit, with an empty HOME, ended in `SIGNOFF PASS qsmp: 29 passed` under
+the release bars, with sign-off judging the three goals of release 1.1,
+and `scripts/own_signoff.sh` passed 8 of 8. Run 18, a clean-checkout `make
+signoff SIGNOFF_ARGS=--record` of the same commit beside it, wrote
+`runs/signoff.csv` exactly as committed, and run 17 reproduced run 16's
+databases file for file. The commit that carries run 17's record and this
+section begins "Release 1.1" and changes only documents. Release 1.1
+rebuilds from a checkout of its commit:
+
+    git checkout dd83243
+    make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
+
 Release 1.1 takes back the cells, area and power that release 1.0 spent on
 hold repair, with the RTL and testbench unchanged. Run 13 classed release
 1.0's 7,174 hold cells by the endpoints they serve and built the fixes on
-run 12's placement; run 14 is the clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of commit b26798f, which carries them; runs 15 and
-16 close the transition that run 14 left open
-([runs/13_hold_recovery.rst](runs/13_hold_recovery.rst),
-[runs/14_record.rst](runs/14_record.rst),
-[runs/15_record.rst](runs/15_record.rst),
-[runs/16_record.rst](runs/16_record.rst)). What changed, and why:
+run 12's placement, run 14 recorded them from a clean checkout, and runs 15
+and 16 closed the transition that run 14 left open
+([runs/13_hold_recovery.rst](runs/13_hold_recovery.rst) to
+[runs/17_release.rst](runs/17_release.rst)). What changed, and why:
 
 - Hold is repaired once, at global route, one mode and corner at a time.
   Release 1.0 repaired it at the clock tree stage with both corners loaded,
@@ -157,7 +158,8 @@ SIGNOFF_ARGS=--record` of commit b26798f, which carries them; runs 15 and
   in 80% of its area.
 - The repair margin is 26 ps: the global-route estimate read 1.7 ps above
   the extraction on average and 6 ps at the 99th percentile in run 12, 1.4
-  and 3.9 ps in run 13, whose lowest final hold is 21.2 ps.
+  and 3.9 ps in run 13 and 1.4 and 4.0 ps in run 17, whose lowest final
+  hold is 21.3 ps on a path with no repair cell.
 - Each macro's clock buffer hangs one tree level higher, so the macros are
   the earliest sinks of their domains, not the latest. Their inputs need 143
   hold cells instead of 1,040; setup into them keeps 399 ps (tables) and
@@ -177,27 +179,42 @@ SIGNOFF_ARGS=--record` of commit b26798f, which carries them; runs 15 and
   hold at FF in each mode on the extracted route and swaps cells of any
   path under 21 ps to their RVT flavour, which changes no wire. Run 15
   ended at 18.6 ps at one bank input; on a copy of its routed database the
-  stage took it to 21.1 ps with two swaps. Run 16 needed none.
+  stage took it to 21.1 ps with two swaps. Runs 16 and 17 needed none. On a
+  copy of run 16's route with the stage's margin raised to 24 ps for a test,
+  it swapped 36 flops, and sign-off's layout and timing checks passed on the
+  final database that followed (run 17's record).
 
-| figure | release 1.0 (run 12) | run 14 | run 16 |
-|---|---|---|---|
-| placed cells | 53,620 | 50,333 | 50,321 |
-| hold cells | 7,174 | 4,350 | 4,350 |
-| clock tree cells | 1,145 | 666 | 666 |
-| cell area | 6,836.6 um2 | 6,445.0 um2 | 6,441.5 um2 |
-| power at TT (standard cells) | 71.894 mW (9.552) | 71.013 mW (8.671) | 71.012 mW (8.67) |
-| clock-path transition, SS | 58.7 ps | 52.6 ps | 52.7 ps |
-| worst transition at FF against 320 ps | pass | 326.4 ps (fail) | pass |
+| figure | release 1.0 (run 12) | release 1.1 (run 17) |
+|---|---|---|
+| placed cells (goal at most 51,000) | 53,620 | 50,321 |
+| hold cells | 7,174 | 4,350 |
+| clock tree cells | 1,145 | 666 |
+| cell area (goal below 6,836.65 um2) | 6,836.6 um2 | 6,441.5 um2 |
+| power at TT, estimate (goal below 71.894 mW), standard cells | 71.894 mW, 9.552 | 71.012 mW, 8.670 |
+| setup func / shift, SS | +138.4 / +716.3 ps | +139.7 / +706.6 ps |
+| hold func SS / TT / FF | +62.6 / +40.0 / +25.6 ps | +41.3 / +31.8 / +21.3 ps |
+| hold shift SS / TT / FF | +62.6 / +40.0 / +23.3 ps | +41.3 / +31.8 / +21.3 ps |
+| clock-path transition, SS | 58.7 ps | 52.7 ps |
+| insertion clk_core / clk_div2 / clk_div4, SS | 255.9 / 247.4 / 260.5 ps | 263.4 / 263.8 / 266.7 ps |
+| crossing skew, worst | 21.3 ps | 16.0 ps |
+| static IR drop, estimate | 1.74% VDD, 1.88% VSS | 1.74% VDD, 1.88% VSS |
 
-What stays open:
+The flow's `hold_report` and sign-off give the same hold in every mode and
+corner. The release contains the items listed under release 1.0, as they
+stand in commit dd83243, with run 17's record and report.
 
-- The release sign-off run of release 1.1 (`make signoff
-  SIGNOFF_ARGS=--release` from a clean checkout) has not been made. Run 16
-  is a development run: its placement is run 14's, copied, and the flow
-  from the clock tree on ran in a clean clone of the flow's commit.
-- The RVT swap of `route_eco` ran only on a copy of run 15's database; no
-  layout that needed it has been through the final stage and sign-off.
-- The estimates of release 1.0 stay estimates.
+What stays open or estimated in release 1.1:
+
+- Power and IR drop remain estimates on the macros' abstract, typical-only
+  models, and timing through the macros uses their typical view at every
+  corner, derated by 10%.
+- The timing models carry no OCV derate and give clock-to-output for the
+  late side only. They changed from release 1.0 (the LEF did not), so a
+  chip timed against release 1.0 must be timed again.
+- The 1 ps that `route_eco` leaves for the final stage's fill was not
+  measured on its own.
+- Nearly every scan input still carries one hold cell (3,957 of 4,350).
+- Capture with scan_en low was neither simulated nor run through ATPG.
 
 ## Closed and open
 
@@ -208,23 +225,23 @@ coverage and mutants in CI, unit tests of the limits that the bench cannot
 reach, the constraints of both modes with a clock-path transition limit,
 the flow from synthesis to GDS with its floorplan, grid, scan, clock-tree,
 per-mode hold repair and report scripts, the whole sign-off with the
-project's own scripts (runs 11, 12, 14 and 16), the hand-off views (`make views`, committed
+project's own scripts (runs 11, 12, 14, 16 and 17), the hand-off views (`make views`, committed
 LEF and Liberty under `views/`), the integration notes
-([doc/integration.rst](doc/integration.rst)) and release 1.0 (run 12). For release 1.1:
-the accounting and classification of the hold cells, the flow changes and
-their runs (13 to 16), the transition at FF on scan_en's tree (run 16), and
-the formal proofs of the three surviving mutants. Open for release 1.1: its
-release sign-off run from a clean checkout. There is no pending row. The
+([doc/integration.rst](doc/integration.rst)), release 1.0 (run 12) and
+release 1.1 (run 17), with the accounting and classification of the hold
+cells, the flow changes and their runs (13 to 18), the transition at FF on
+scan_en's tree, and the formal proofs of the three surviving mutants.
+There is no pending row and no open item of release 1.1. The
 crossing-skew script (`scripts/check_crossing_skew.py`) is a hand-off item,
-and its report from run 16 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
+and its report from run 17 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- Release 1.1 has no release sign-off run yet; run 16 started from run 14's
-  placement, and the `route_eco` swap path has not been through a final
-  stage and sign-off on any layout.
+- The `route_eco` swap path has been through the final stage and
+  sign-off's layout and timing checks only on a test copy of run 16 with a
+  raised margin, not in a whole sign-off run.
 - Three control mutants survive the bench (a histogram bank's read enable
   forced on, twice, and the clk_div2 port's acknowledge clear). Each is now
   proven equivalent by a formal miter of its enclosing unit
@@ -239,10 +256,10 @@ Open and weak points:
 - The timing models carry no OCV derate and give clock-to-output for the
   late side only; the integration notes say what the chip must add.
 - Nearly every scan input still carries one hold cell (3,957 of 4,350 in run
-  16, as in run 14):
+  17, as in runs 14 and 16):
   clock-to-Q into the next flop's SI leaves a few ps short of the flow's
   20 ps margin at FF.
-- The worst hold at FF is 21.3 ps, 1.3 ps above the flow's margin (run 16).
+- The worst hold at FF is 21.3 ps, 1.3 ps above the flow's margin (run 17).
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
