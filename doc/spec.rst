@@ -730,6 +730,113 @@ the northern and southern banks stand flush with the core edge, so no short
 row is left outside them. Taps stand 25 um apart and end every row segment,
 within the kit's 30 um.
 
+Spare cells
+~~~~~~~~~~~
+
+A logic change after the base layers are frozen must be made in metal, so
+the block carries groups of spare cells spread over the rows. Every placed
+standard cell must lie within 20 um (Manhattan, from its centre to the
+outline of the group) of a group, so that a change reaches a spare gate
+with a short wire on M2 to M4.
+
+A group holds what a small change to a control register, a health-test
+count or the east port would need. The flop is the kind that holds the ring
+registers and the health and east state, and the gates are those that
+synthesis uses most in those units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - count
+     - width (um)
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - 1.350
+   * - inverter
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 0.162
+   * - NAND, NOR
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+     - 0.324
+   * - AND-OR
+     - AO21x1_ASAP7_75t_R
+     - 1
+     - 0.324
+   * - XOR
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - 0.594
+   * - two-input AND-OR (mux)
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - 0.486
+   * - tie-low
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.162
+
+The nine cells stand in two adjacent rows (the flop, the inverters and the
+tie cell in the lower one), 2.05 um wide at most, and take 1.05 um2. Every
+input, the flop's clock pin included, is tied to the group's tie-low cell,
+and every output is left open. The cells are named ``spare_NN_KIND``, are
+fixed, are marked do-not-touch (cells and tie nets), and stay out of the
+scan chains.
+
+The groups stand on a lattice of rows dy apart, whose points are 2a apart
+within a row and offset by a from the next row. Every point of the plane
+then lies within (a + dy) / 2 of a lattice point. The plan works to a radius
+R of 18 um, which leaves 2 um of the 20 um for the coverage sampling below
+and for placing a group beside its point:
+
+.. code-block:: none
+
+   a  = 182.52 / ceil(182.52 / R)         = 16.59 um   (11 steps across)
+   dy = 90.18 / ceil(90.18 / (2R - a))    = 18.04 um   (5 steps up)
+   (a + dy) / 2                           = 17.31 um  <= R
+   lattice points                         = 6 rows of 6 = 36
+
+The outer rows and columns of the lattice lie on the core edges. Each
+lattice point takes the legal place nearest to it, within R, where both rows
+of the group exist, no tap stands, and the group keeps out of every
+placement blockage, of the room in front of each macro's pin edge, and of a
+band as deep along each side's span of signal pins, which the port buffers
+and registers need. The room is 4.32 um deep (the 2.16 um halo and a
+2.16 um strip for the pin wires and input hold buffers), so the tables' hold
+strips and the banks' pin sides stay free. The middle 3.36 um of each bank
+pair's 12 um channel may take a group, and needs one, because the channel is
+closed at the core edge 34.7 um from its mouth. Points every 1.08 um along
+every fourth row then stand for the cells, and a point that no group covers
+within R gets a further group at the legal place nearest to it. On the
+frozen floorplan this gives 44 groups, 36 from the lattice and eight around
+the macros and pin spans, so 396 spare cells, 0.78% of about 51,000 placed
+cells (the limit is 1.2%) and 46.2 um2.
+
+The groups are placed by ``flow/scripts/spare_cells.tcl`` once the pins are
+placed and before global placement, so the logic is placed around them. It
+reads rows, sites, taps, blockages, macro pins and port pins from the
+database. ``make -C flow spare_cells`` reads the final database and writes
+the spare-cell list (instance, master, lower left corner, orientation,
+group, state), and fails where a placed cell lies more than 20 um from every
+group, where a spare cell is half connected (an output connected while an
+input is still tied, or an input neither tied nor used), or where the count
+differs from the one that the sign-off goals use. A change of the
+floorplan (TAPS = 5 or 6 adds tables and cuts the rows again) changes the
+count, and the count in the goals must then be edited with it.
+
+A metal-only change takes the cells of the nearest group. Their
+do-not-touch marks and that of the group's tie net are cleared first (the
+database refuses to connect a marked cell), their inputs are taken off the
+tie net, and they are connected and routed on the existing placement. A
+used cell then has its output connected and no input tied, and the check
+lists it as used. A used spare flop stays out of the scan chains, so its
+state is not scan-tested, and its clock pin goes onto the nearest leaf net
+of its domain.
+
 Power grid
 ----------
 

@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place cts route eco route_eco hold_report stage_cells hold_cells hold_estimate final ci cells timing clocks picture routed_picture check clean orfs-%
+.PHONY: synth floorplan place cts route eco route_eco hold_report stage_cells hold_cells hold_estimate spare_cells final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -135,6 +135,14 @@ hold_estimate:
 DROP_ODB ?= $(RESULTS)/2_4_floorplan_pdn.odb
 macro_drop:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/macro_drop.tcl RUN_LOG_NAME_STEM=macro_drop QSMP_DROP_ODB=$(DROP_ODB)
+
+# The spare-cell list that a metal-only change starts from, and the largest
+# distance from a placed cell to its nearest spare group
+SPARE_DB ?= $(RESULTS)/6_final.odb
+SPARE_LIST ?= $(BUILD)/reports/asap7/qsmp/base/spare_cells.txt
+spare_cells:
+	mkdir -p $(dir $(SPARE_LIST))
+	openroad -python -exit $(ROOT)/flow/scripts/spare_list.py $(SPARE_DB) $(SPARE_LIST) $(ROOT)/signoff/qsmp.toml
 
 final:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' finish

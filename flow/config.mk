@@ -69,6 +69,13 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare cell groups go in ahead of global placement, fixed, on a lattice
+# whose points lie at most QSMP_SPARE_RADIUS from any row site, and outside
+# the room that each macro's pin edge and each pin span needs (halo and hold
+# strip).
+export PRE_GLOBAL_PLACE_TCL = $(QSMP_SCRIPTS)/spare_cells.tcl
+export QSMP_SPARE_RADIUS = 18
+export QSMP_SPARE_PIN_ROOM = 4.32
 export POST_GLOBAL_PLACE_TCL = $(QSMP_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(QSMP_SCRIPTS)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -15,6 +15,7 @@ STAGES = ["6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 PERIOD_NS = 10              # shift runs at 100 MHz
 MARGIN = 16                 # cycles added to each pattern segment beyond the longest chain
 SCAN_FLOP = "SDFH"
+SPARE = "spare_"            # spare flops stay off the chains
 LOCKUP = "DLL"
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
@@ -304,12 +305,18 @@ def measure(check):
             misses.append(problem)
         chains.append(found)
     scan_flops = [name for name, (cell, _) in design.instances.items() if cell.startswith(SCAN_FLOP)]
+    spares = [name for name in scan_flops if name.startswith(SPARE)]
+    scan_flops = [name for name in scan_flops if not name.startswith(SPARE)]
+    spares_on_chain = [name for name in spares if name in design.on_chain]
     left_out = [name for name in scan_flops if name not in design.on_chain]
     for chain, found in enumerate(chains):
         if found:
             print(f"chain {chain}: {len(found['flops'])} flops, {found['latches']} lockup latches, "
                   f"{'inverting' if found['polarity'] else 'non-inverting'}")
-    check.read(f"{len(scan_flops)} {SCAN_FLOP} flops in the netlist, {len(design.on_chain)} on the traced chains")
+    check.read(f"{len(scan_flops)} {SCAN_FLOP} flops in the netlist, {len(design.on_chain)} on the traced chains, "
+               f"and {len(spares)} spare flops")
+    if spares_on_chain:
+        misses.append(f"{len(spares_on_chain)} spare flops are on a chain, for example {spares_on_chain[0]}")
     plain = [name for name, (cell, _) in design.instances.items() if cell.startswith("DFF")]
     check.unread(f"{len(plain)} plain flops kept out of the chains, and capture mode")
     if left_out:

@@ -81,5 +81,6 @@ def tree_problems(data, corner):
     if largest > LARGEST_LEAF:
         problems.append(f"{corner}: {largest} clock pins hang on one net driven by {driver}, so no clock tree is built")
     for pin, cell in data["unclocked"]:
-        problems.append(f"{corner}: no clock reaches {pin} ({cell})")
+        if not pin.startswith("spare_"):
+            problems.append(f"{corner}: no clock reaches {pin} ({cell})")
     return problems

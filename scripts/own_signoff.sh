@@ -37,6 +37,8 @@ run() {
   run check_slvt "$PYTHON" "$ROOT/scripts/check_slvt.py" "$RESULTS" --work "$WORK"
   run check_reset_x "$PYTHON" "$ROOT/scripts/check_reset_x.py" --work "$WORK"
   run check_latency "$PYTHON" "$ROOT/scripts/check_latency.py" ${BENCH:+--bench "$BENCH"} --work "$WORK"
+  run spare_cells openroad -python -exit "$ROOT/flow/scripts/spare_list.py" "$RESULTS/6_final.odb" \
+    "$WORK/spare_cells.txt" "$ROOT/signoff/qsmp.toml"
 ) &
 wait
 
@@ -44,7 +46,7 @@ wait
 passed=0
 failed=0
 for name in check_floorplan check_slvt check_scan_shift check_reset_x check_crossing_skew check_clock_tree \
-            check_latency check_clock_slew; do
+            check_latency check_clock_slew spare_cells; do
   echo
   echo "== $name"
   if [[ ! -f "$LOGS/$name.rc" ]]; then

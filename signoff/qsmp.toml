@@ -129,12 +129,21 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # mesh over the whole block and no bump positions are known, so the drop is
 # fed over every M9 pin shape of each rail.
 
-# RELEASE 1.1
-# Hold repair and the clock tree took 53,620 placed cells, 6,836.65 um2 and
-# 71.894 mW in release 1.0. These bound the release that recovers them.
+# RELEASE 1.2
+# Release 1.0 took 53,620 placed cells, 6,836.65 um2 and 71.894 mW, and
+# release 1.1 recovered them. Release 1.2 adds 44 spare groups of nine cells
+# (396, tie cells included) and holds the rest to release 1.1's bounds. The
+# count follows from the floorplan, and make -C flow spare_cells fails where
+# the database holds another or the two goals disagree.
 [[goal]]
-figure = "placed_cells"
+figure = "placed_cells_without_spares"
+value = "placed_cells - 396"
 max = 51000
+
+[[goal]]
+figure = "spare_cells_pct"
+value = "396 / placed_cells * 100"
+max = 1.2
 
 [[goal]]
 figure = "cell_area_um2"

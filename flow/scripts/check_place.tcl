@@ -41,14 +41,23 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# Spare cells have every input tied low, the flops' clock pins too, so their
+# pins are counted apart.
 set unconstrained 0
+set spare 0
 foreach line $setup_lines {
   set line [string trim $line]
   if {$line == "" || [string match "Warning: There *unconstrained endpoint*" $line]} continue
+  if {[string match "Warning: There *unclocked register/latch pin*" $line]} continue
   if {[lsearch -exact $clock_ports $line] >= 0} continue
+  if {[string match spare_* $line]} {
+    incr spare
+    continue
+  }
   incr unconstrained
   puts $line
 }
+utl::info FLW 952 "check_setup lists $spare pins of spare cells"
 if {$unconstrained} {
   fail "check_setup finds $unconstrained unconstrained or unclocked items, see $setup_report"
 }

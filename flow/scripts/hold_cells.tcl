@@ -47,7 +47,7 @@ proc cell_delay {inst} {
 # A chain is a hold cell whose driver is not one, with every hold cell
 # below it. It serves the endpoints that its last cells drive, and is
 # classed by the first of them in the order of the list below.
-set classes {table bank port crossing scan_other_leaf scan_same_leaf scan_lockup rest}
+set classes {spare table bank port crossing scan_other_leaf scan_same_leaf scan_lockup rest}
 set block [ord::get_db_block]
 foreach class $classes {
   foreach key {cells chains endpoints delay hold slack} {
@@ -94,6 +94,10 @@ foreach inst [$block getInsts] {
   foreach end $chain_ends {
     if {$end == "port" || $driver == "NULL"} {
       lappend chain_classes port
+      continue
+    }
+    if {[string match spare_* [[$end getInst] getName]]} {
+      lappend chain_classes spare
       continue
     }
     set path [lindex [find_timing_paths -path_delay min -through [get_pins [string map {\\ ""} [$end getName]]]] 0]
@@ -166,6 +170,8 @@ foreach class $classes {
   }
 }
 puts $report [format "%-16s %6d" total $counted]
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
+puts $report "spare cells $spares, [dict get $totals spare cells] hold cells before them"
 close $report
 if {$counted != $all_cells} {
   utl::error FLW 960 "$all_cells hold cells in the database, $counted classed"

@@ -38,6 +38,9 @@ with open(boxes, "w") as out:
         master = inst.getMaster()
         if master.isBlock():
             out.write(f"macro {master.getName()} {box(inst.getBBox())}\n")
+        elif inst.getName().startswith("spare_"):
+            group = "_".join(inst.getName().split("_")[:2])
+            out.write(f"spare {group} {box(inst.getBBox())}\n")
         elif master.getType() not in ("CORE_SPACER", "CORE_WELLTAP"):
             out.write(f"cell {unit(inst.getName())} {box(inst.getBBox())}\n")
 

@@ -38,6 +38,7 @@ PINS = [
     (r"scan_out.*", None, "scan out", 0x54278F),
 ]
 
+SPARE_RIM = 1.2     # spare group marks reach this far past the group, um
 TICK = 3.0          # pin mark length outside the die, um
 TICK_WIDTH = 0.4    # so that a lone pin shows
 CLOCK_WIDTH = 0.8
@@ -72,6 +73,7 @@ def text(string, x, y, height, rotate=False, anchor="left"):
 cells = {}
 pins = []
 macros = []
+spares = {}
 with open(boxes) as dump:  # noqa: F821, set by klayout -rd
     for line in dump:
         fields = line.split()
@@ -87,6 +89,9 @@ with open(boxes) as dump:  # noqa: F821, set by klayout -rd
             elif name in ("top", "added"):
                 name = "other"
             cells.setdefault(name, []).append(values)
+        elif fields[0] == "spare":
+            group = spares.setdefault(fields[1], values)
+            spares[fields[1]] = group + values
         elif fields[0] == "pin":
             pins.append((fields[1], fields[2], values))
 
@@ -102,6 +107,9 @@ for key, _, _ in UNITS:
 
 for macro in macros:
     shapes("macro").insert(macro)
+
+for group in spares.values():
+    shapes("spare").insert(group.enlarged(SPARE_RIM, SPARE_RIM))
 
 shapes("die").insert(pya.DPath([die.p1, pya.DPoint(die.left, die.top), die.p2,
                                 pya.DPoint(die.right, die.bottom), die.p1], 0.25))
@@ -150,16 +158,18 @@ for (group, side), (low, high) in spans.items():
         text(label, middle, die.top + gap, TEXT, anchor="centre")
 
 # LEGEND
-# Columns of six under the die, each as wide as its longest label, with the
+# Columns of six or seven under the die, each as wide as its longest label, with the
 # spare width shared out between them.
 entries = [(key, label) for key, label, _ in UNITS]
 entries.append(("macro", "SRAM macro"))
+if spares:
+    entries.append(("spare", f"spare group ({len(spares)})"))
 for group, entry in enumerate(PINS):
     if entry[1] and group in pin_layers:
         layers_used = ", ".join(sorted(pin_layers[group]))
         label = entry[1] if group == 0 else f"{entry[1]}, {layers_used}"
         entries.append((f"pin{group}", label))
-rows = 6
+rows = 7 if spares else 6
 columns = [entries[start:start + rows] for start in range(0, len(entries), rows)]
 
 generator = pya.TextGenerator.default_generator()
@@ -202,6 +212,8 @@ for name, layer in layers.items():
     node.dither_pattern = 0
     if name == "macro":
         node.frame_color, node.fill_color, node.width = 0x000000, 0xFFFFFF, 2
+    elif name == "spare":
+        node.frame_color, node.fill_color, node.width = 0x000000, 0x000000, 1
     elif name in ("die", "text"):
         node.frame_color, node.fill_color = 0x000000, 0x000000
     else:

@@ -37,6 +37,7 @@ proc port_net {name} {
 # asynchronous crossing in functional mode.
 set domains [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+  if {[string match spare_* [get_full_name $cell]]} continue
   set clocks {}
   foreach clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks] {
     lappend clocks [get_name $clock]

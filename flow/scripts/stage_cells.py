@@ -14,7 +14,7 @@ CLASSES = [
     ("lockup latches", r"scan_lockup.*"),
     ("placement repair", r"(place|wire|rebuffer|split|clone|gain|load_slew)\d*.*"),
 ]
-ORDER = ["synthesized", "scan flops"] + [name for name, _ in CLASSES] + ["tie cells", "other", "placed",
+ORDER = ["synthesized", "scan flops"] + [name for name, _ in CLASSES] + ["tie cells", "spare cells", "other", "placed",
                                                                        "taps and end caps", "fill"]
 
 
@@ -26,6 +26,8 @@ def classify(inst, synthesized):
         return "fill"
     if master.startswith("TAPCELL"):
         return "taps and end caps"
+    if inst.getName().startswith("spare_"):
+        return "spare cells"
     if master.startswith("TIE"):
         return "tie cells"
     base = inst.getName().split("/")[-1]
