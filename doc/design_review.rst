@@ -6,8 +6,9 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown by a failing case. The table keeps the
 case, its severity, the fix taken into the specification, and the test or
-run that covers it. Findings R1 to R14 come from the first round, and C1 to
-C6 from a second reading of the plan against the requirements.
+run that covers it. Findings R1 to R14 come from the first round, C1 to C6
+from a second reading of the plan against the requirements, and S1 to S5
+from a review of the spare-cell plan of release 1.2.
 
 First round
 -----------
@@ -188,3 +189,75 @@ Second round
      - Both reset synchronizers pass the reset as data through two flops, so
        assertion and release are both synchronous.
      - bench runs core_reset, ring_reset and both_resets; crossings check
+
+Spare cells
+-----------
+
+The plan in the specification's "Spare cells" subsection was reviewed with
+the flow script and the check that implement it, on release 1.1's floorplan
+and final layout with the groups added. The review found that the lattice
+bound holds for the outline, that every cell of release 1.1's final layout
+lay within 17.9 um of a group, that the marks survive a database write, and
+that one group holds a configuration bit with reset, write enable and
+read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The placement check skipped the spare clock pins that check_setup
+       lists but counted the line above them ("There are 42 unclocked
+       register/latch pins"), so the flow through placement, and with it
+       CI, failed once the spares were in.
+     - serious
+     - That summary line is skipped like the unconstrained-endpoint one,
+       and the pins under it are counted one by one, spares apart.
+     - ``make -C flow place`` in run 19 and in CI
+   * - S2
+     - The first metal-only change would fail the spare check. The database
+       refuses to connect a do-not-touch cell, and with the marks cleared the
+       check read the used cell as untied and its output as connected.
+     - moderate
+     - The specification gives the change's steps (clear the marks, take
+       the inputs off the tie net). The check lists a cell with its output
+       connected and no input tied as used, and holds every other cell to
+       the rules.
+     - ``make -C flow spare_cells`` on a copy of run 19's final database
+       with a planted use (passes, lists it) and a half-connected cell
+       (fails)
+   * - S3
+     - The spare count is typed into two goals and the check read only one,
+       so the two could drift apart, and a floorplan change (TAPS = 5 gives
+       44 groups on release 1.1's floorplan) would leave both wrong.
+     - minor
+     - The check reads both goals and fails unless they give one count
+       equal to the database's. The specification says that a floorplan
+       change means editing the count.
+     - ``make -C flow spare_cells`` in run 19, and on a copy of the goals
+       with mismatched counts
+   * - S4
+     - Lattice points on the west and east core edges put groups among the
+       ADC and east pins (spare_14 on the sites of two ADC port buffers),
+       because the pins were placed only after the script ran.
+     - minor
+     - The script runs after pin placement, ahead of global placement, and
+       keeps groups out of a 4.32 um band along each side's pin span. That
+       moved the west and east edge groups inward and added two groups (44
+       in all, 396 cells).
+     - run 19's placed database and layout picture
+   * - S5
+     - The specification said that the pin rooms keep the middle of the
+       banks' shared channels free, but 3.36 um of each 12 um channel stays
+       open and four groups stand there.
+     - minor
+     - The specification now says that the middle of each channel may take
+       a group, and why it needs one (the channel is closed at the core
+       edge, 34.7 um from its mouth).
+     - reading of the specification
+

@@ -27,6 +27,19 @@ and the macros are now the earliest
 sinks of their domains. A chip that was timed against the release 1.0
 models must be timed again against the new ones.
 
+The timing models have changed again since release 1.1, on the same layout.
+Each mode and corner is now a pair of an early and a late library, and their
+arcs carry sign-off's derates (section "Views"). The single models of release
+1.1 carried no derate and only the late clock-to-output, so a chip timed
+against them must be timed again with the pairs, without derating the
+block's arcs itself. With the derates in, the hold figures at the inputs
+rose by 10 to 20 ps at SS and 5 to 11 ps at FF, to at most 148.6 ps at SS
+(scan_in[6]) and 98.4 ps at FF (adc_data[39]), still below the mean clock
+arrival.
+The setup figures rose by 7 to 39 ps at SS. The late clock-to-output is 12 to
+23 ps later at SS, port wire included, and the early one 22 to 41 ps earlier
+than the single model's.
+
 .. image:: ../runs/layout.png
    :width: 600
 
@@ -383,6 +396,27 @@ therefore join every M9 strap of both rails (17 a rail) and feed each along
 its length, densely enough that their own drop stays within that margin, or
 the limit must be shared out between the chip and the block again.
 
+Spare cells
+-----------
+
+The block carries 44 groups of spare cells for metal-only changes, 396 cells
+in all, tie cells included. Every placed standard cell lies within 20 um
+(Manhattan, from its centre to the group's outline) of a group. A group
+holds one SDFHx1_ASAP7_75t_L flop, two INVx1, a NAND2x1, a NOR2x1, an
+AO21x1, an XOR2x2 and an AO22x1 (all RVT but the flop), and one
+TIELOx1_ASAP7_75t_R that ties every input, the flop's clock pin included.
+Every output is open. The cells are named ``spare_NN_KIND`` (for example
+``spare_07_nand``), are fixed and marked do-not-touch, and stay out of the
+scan chains.
+
+The list of every spare cell (instance, master, lower left corner in um,
+orientation, group and state) is runs/spare_cells.txt, written by ``make -C
+flow spare_cells`` from the final database of the release run. A change
+takes the cells of the nearest group, clears their do-not-touch marks and
+that of the group's tie net, moves their inputs off the tie net, and is
+routed on the existing placement. A used spare flop's clock pin goes onto
+the nearest leaf net of its domain, and the flop is not scan-tested.
+
 Port budgets and loads
 ----------------------
 
@@ -538,10 +572,15 @@ and ``flow/scripts/views/``.
        VSS on their M8 and M9 straps, M1 to M7 blocked over the whole block
      - OpenROAD, beside the kit's technology LEF; pins compared shape for
        shape with the database
-   * - qsmp_func_ss.lib, qsmp_func_tt.lib, qsmp_func_ff.lib
-     - timing models of functional mode
-     - OpenSTA and Yosys (``read_liberty -lib``)
-   * - qsmp_shift_ss.lib, qsmp_shift_ff.lib
+   * - qsmp_func_ss_early.lib, qsmp_func_ss_late.lib,
+       qsmp_func_tt_early.lib, qsmp_func_tt_late.lib,
+       qsmp_func_ff_early.lib, qsmp_func_ff_late.lib
+     - timing models of functional mode, an early and a late library at
+       each corner
+     - OpenSTA (each pair as the chip reads it) and Yosys
+       (``read_liberty -lib``)
+   * - qsmp_shift_ss_early.lib, qsmp_shift_ss_late.lib,
+       qsmp_shift_ff_early.lib, qsmp_shift_ff_late.lib
      - timing models of shift mode, for the chip's scan timing (setup at SS,
        hold at FF)
      - OpenSTA and Yosys
@@ -558,33 +597,161 @@ and ``flow/scripts/views/``.
        port budgets already counted from this layout's mean clock arrivals
      -
 
-Each model is written in a session of its own with one corner loaded, from
-a copy of the mode's constraints without ``set_driving_cell`` and
-``set_load``, because the writer would otherwise count the driving cell and
-the port load into every arc. The check compares every setup, hold and
-clock-to-output figure at the ports with flat timing of the final netlist
-and SPEF at the same corner, and fails a model that differs by more than
-5 ps. The model reads its output driver's table at the port load but leaves
-out the port's own wire, which moves a clock-to-output by up to about 3 ps.
-In run 16 the worst difference was 1.8 ps (func SS). Integration should note
-these limits of the models:
+Timing models
+~~~~~~~~~~~~~
 
-- The models carry no OCV derate. The chip applies the 5% derate and the
-  10% on the two macro types itself.
-- Clock-to-output is given for the late side only, so hold at a receiver of
-  the east outputs reads up to 19.7 ps (SS) or 10.1 ps (FF) too late an
-  arrival.
+Each mode and corner is delivered as a pair of libraries, ``_early`` and
+``_late``, with the same cell ``qsmp`` and the same pins. Both libraries give
+the setup and the hold requirement at every input and the same clock tree
+arcs at clk_core and clk_ring. The early library gives the earliest
+clock-to-output at every output, and the late library the latest. The chip
+reads the early library for min delays and the late one for max delays, so
+that a hold check at any receiver of the outputs sees the earliest arrival
+and a setup check the latest, and the same holds for clk_east.
+
+The arcs carry sign-off's derates as the mode's constraints apply them: 0.95
+early and 1.05 late on every cell and net, and 0.90 and 1.10 on the
+fakeram7_64x21 and fakeregfile_128x64 macros. Setup counts the late data path
+against the early clock path to the register, and hold the late clock path
+against the early data path. Each clock-to-output counts the clock path, the
+register and the data path on its own side, up to the output pin, with the
+port's wire and the load of the "Port budgets and loads" table. The min and
+max clock tree arcs are the earliest and latest clock arrival at the block's
+registers, latches, clock gates and macros. The chip must not derate the
+model's arcs again, and its own nets to and from the block keep the chip's
+derate.
+
+The chip reads a pair like this in OpenSTA 3.1 and OpenROAD 26Q2, here with
+setup at SS and hold at FF:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -min views/qsmp_func_ss_early.lib
+   read_liberty -corner ss -max views/qsmp_func_ss_late.lib
+   read_liberty -corner ff -min views/qsmp_func_ff_early.lib
+   read_liberty -corner ff -max views/qsmp_func_ff_late.lib
+   # the chip's own libraries with read_liberty -corner ss and -corner ff
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */qsmp]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */qsmp]
+   report_checks -scenes ss -path_delay max
+   report_checks -scenes ff -path_delay min
+
+With one corner, ``read_liberty -min`` and ``read_liberty -max`` do the same
+without ``-corner``, and OpenSTA's ``define_scene`` takes the pair by library
+name with ``-liberty_min`` and ``-liberty_max``. A derate on the library cell
+takes precedence over the chip's global derate. A chip that also derates
+timing checks sets ``-cell_check`` to 1.0 on the cell in the same way.
+
+We ran these commands in both tools on a small top with a flop driving
+adc_data[0] and a flop capturing east_data[0], with the func SS and FF pairs
+and a global 5% derate. OpenSTA and OpenROAD gave the same figures. The
+setup check at the capturing flop read the late library's clock-to-output
+(343.8 ps at SS, 196.1 ps at FF) and the hold check the early library's
+(295.5 ps at SS, 170.6 ps at FF), each equal to its table at the net's load,
+so the cell derate of 1.0 had kept the global derate off the arcs. Without
+it, the global derate scales the model's arcs by another 5%.
+
+The models assume propagated clocks, with which OpenSTA reads every arc as
+written. With ideal clocks OpenSTA takes the clock tree arcs off, so that
+the block's registers sit at the ideal edge. The min arc then comes off the
+capture side of a setup check at an input and off an early clock-to-output,
+and the max arc off the capture side of a hold check and off a late
+clock-to-output. Note that with several corners in one session OpenSTA took
+these arcs from the first library read at every corner (the SS arcs at FF),
+so ideal-clock timing of the block must run one corner per session.
+
+Model generation and check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair is built in an OpenROAD session of its own with one corner loaded,
+from a copy of the mode's constraints without ``set_driving_cell``, because
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc. The session first measures the derated figures with the
+constraints' port loads in place: the early and late arrival at every output
+pin after each clock edge, the setup and hold requirement at every input,
+and the clock latency report. ``write_timing_model`` sets every derate aside
+and gives the late clock-to-output only, so it is used for the tables'
+structure. It runs last, with the port loads set to zero and the parasitics
+read again. ``build_views.py`` then writes both libraries from its model:
+setup, hold and clock tree arcs take the measured figures, and each
+clock-to-output table is moved so that at the constraints' load it gives the
+measured arrival of its side. The table keeps its load axis, and its slope is
+scaled by the derate of the output's driving cell.
+
+``check_views.py`` times the final netlist and SPEF flat in OpenSTA at every
+mode and corner, with its own copy of the mode's constraints without
+``set_driving_cell``, and so with sign-off's derates and port loads. Every figure of both libraries of a pair
+is held to it. An output's figure is read from its table at the constraints'
+load plus the model pin's own capacitance, as OpenSTA adds both. A figure
+fails if it differs from flat timing by more than 5 ps, or if it is
+optimistic by more than 1 ps for the check that reads it:
+
+- a late clock-to-output below the flat latest arrival, or an early one
+  above the flat earliest;
+- a setup or hold requirement below the flat one;
+- a max clock tree arc below the latest clock arrival at a register, or a min
+  one above the earliest.
+
+A second OpenSTA session per mode reads every pair of the mode as the chip
+does (``read_liberty -corner -min`` and ``-max``), with the model alone
+under a top whose outputs carry the constraints' loads. The setup, hold and
+arrival figures that OpenSTA reports there are held to flat timing in the
+same way.
+
+On run 17's database every figure of both libraries of every pair, and
+every figure that OpenSTA read from the pairs, matched flat timing to within
+0.001 ps, for setup, hold, early and late clock-to-output and the clock tree
+arcs alike. The figures agree this closely because the models are fitted to
+the same timer on the same netlist and parasitics, and the check is there
+to catch a table moved to the wrong figure, side or load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - figures in each library
+     - worst difference (ps)
+     - worst optimism (ps)
+   * - qsmp_func_ss
+     - 444
+     - 0.0002
+     - 0.0001
+   * - qsmp_func_tt
+     - 444
+     - 0.0001
+     - 0.0001
+   * - qsmp_func_ff
+     - 444
+     - 0.0001
+     - 0.0001
+   * - qsmp_shift_ss
+     - 440
+     - 0.0004
+     - 0.0004
+   * - qsmp_shift_ff
+     - 440
+     - 0.0009
+     - 0.0000
+
+Integration should note these limits of the models:
+
 - The divided clocks are not ports, so the models time the east registers
   from clk_core through the divider gate. They cannot say that east data
   changes only every second clk_core cycle; the chip constrains east_*
   against clk_east as described above.
+- Setup and hold are single values for a sharp edge at the input pin,
+  because the views leave out the constraints' driving cell. The chip's
+  driver sees the pin capacitance of the model.
+- The early and late libraries have the same transition tables, because the
+  derates scale delays only.
 - Shift mode is modelled with a run-time copy of the kit's sequential
   Liberty in which the clock gate's CLK to GCLK arc has no condition,
   because stock OpenSTA stops the clock at a gate whose test enable is held
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 16 there were none; in release 1.0 the
+if one of them drives a load. In run 17 there were none; in release 1.0 the
 480 such drivers were the outputs of the clock tree's dummy loads, which the
 tree no longer has.
 

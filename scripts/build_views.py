@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
 import os
 import re
 import shutil
@@ -20,6 +21,10 @@ TIMEOUT = 1200
 MODELS = [("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
 MODES = {"func": "constraints/qsmp_func.sdc", "shift": "constraints/qsmp_shift.sdc"}
 CORNER_NAMES = {"ss": "SS, 0.63 V, 100 C", "tt": "TT, 0.70 V, 0 C", "ff": "FF, 0.77 V, 25 C"}
+
+# Each mode and corner gets an early library, read for min delays, and a
+# late one, read for max delays.
+KINDS = ("early", "late")
 
 
 def generator(script):
@@ -96,65 +101,223 @@ def session_libraries(corner, folder):
     return files, mended
 
 
-def view_sdc(mode, folder, kind):
-    # Every copy leaves the input drivers out, since write_timing_model would
-    # count the clock port's driver into every arc. The models' copy leaves
-    # the port loads out too, since the model adds the load of its table to
-    # a clock-to-output that already holds the constraints' load.
+def view_sdc(mode, folder):
+    # The copy leaves the input drivers out, since write_timing_model would
+    # count the clock port's driver into every arc. The port loads and
+    # derates stay as sign-off has them.
     source = os.path.join(ROOT, MODES[mode])
     with open(source) as handle:
         lines = handle.readlines()
-    left_out = ("set_driving_cell", "set_load") if kind == "model" else ("set_driving_cell",)
-    dropped = [line for line in lines if line.strip().startswith(left_out)]
-    for command in left_out:
-        if not any(line.strip().startswith(command) for line in dropped):
-            raise CheckError(f"{MODES[mode]} has no {command} line to leave out")
-    copy = os.path.join(folder, f"qsmp_{mode}_{kind}.sdc")
+    dropped = [line for line in lines if line.strip().startswith("set_driving_cell")]
+    if not dropped:
+        raise CheckError(f"{MODES[mode]} has no set_driving_cell line to leave out")
+    copy = os.path.join(folder, f"qsmp_{mode}_view.sdc")
     with open(copy, "w") as handle:
         handle.writelines(line for line in lines if line not in dropped)
     return copy
 
 
-def drop_clock_tables(path, edges):
-    # Keeps, in the arcs of a clock output, only the transitions that the
-    # clock really makes after that edge.
-    with open(path) as handle:
+def model_names():
+    return [f"qsmp_{mode}_{corner}_{kind}" for mode, corner in MODELS for kind in KINDS]
+
+
+def derate_factors(mode):
+    # {(side, lib cell or None): factor} from the mode's set_timing_derate
+    # lines, side min for -early and max for -late.
+    source = os.path.join(ROOT, MODES[mode])
+    factors = {}
+    with open(source) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text.startswith("set_timing_derate"):
+                continue
+            match = re.match(r"set_timing_derate -(early|late) ([\d.]+)(.*)$", text)
+            if not match:
+                raise CheckError(f"{MODES[mode]}: cannot read '{text}'")
+            side = "min" if match.group(1) == "early" else "max"
+            rest = match.group(3).strip()
+            cells = re.findall(r"\*/(\w+)", rest)
+            if not rest:
+                factors[(side, None)] = float(match.group(2))
+            elif rest.startswith("-cell_delay") and cells:
+                for cell in cells:
+                    factors[(side, cell)] = float(match.group(2))
+            else:
+                raise CheckError(f"{MODES[mode]}: no rule for the derate '{text}'")
+    for side in ("min", "max"):
+        if (side, None) not in factors:
+            raise CheckError(f"{MODES[mode]} has no global {'early' if side == 'min' else 'late'} derate")
+    return factors
+
+
+def port_loads(sdc):
+    # set_load by port, from the constraints' own port lists.
+    groups = {}
+    loads = []
+    with open(sdc) as handle:
+        for line in handle:
+            match = re.match(r"set (\w+) \[get_ports \{(.+)\}\]", line.strip())
+            if match:
+                groups[match.group(1)] = match.group(2).split()
+            match = re.match(r"set_load ([\d.]+) (?:\$(\w+)|\[get_ports \{?([^}\]]+)\}?\])", line.strip())
+            if match:
+                patterns = groups[match.group(2)] if match.group(2) else match.group(3).split()
+                loads.append((float(match.group(1)), patterns))
+    if not loads:
+        raise CheckError(f"{sdc} has no set_load")
+    return loads
+
+
+def load_of(port, loads):
+    value = 0.0
+    for load, patterns in loads:
+        for pattern in patterns:
+            if re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), port):
+                value = load
+    return value
+
+
+def table_value(axis, values, load):
+    # Linear between the two nearest points, and along the end segment
+    # outside the axis, as OpenSTA reads a table.
+    if axis is None or len(axis) == 1:
+        return values[0]
+    index = 0
+    while index < len(axis) - 2 and load > axis[index + 1]:
+        index += 1
+    low, high = axis[index], axis[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (load - low) / (high - low)
+
+
+def model_figures(records):
+    # The session's figures by arc, in ps.
+    figures = {}
+    drivers = {}
+    for fields in records:
+        if fields[0] == "output":
+            _, port, clock, edge, transition, side, value = fields
+            figures[("output", port, clock, edge, transition, side)] = float(value)
+        elif fields[0] == "input":
+            _, port, clock, edge, kind, transition, value = fields
+            figures[(kind, port, clock, edge, transition)] = float(value)
+        elif fields[0] == "latency":
+            _, clock, source, end, early, late = fields
+            figures[("latency", clock, source, end, "min")] = float(early)
+            figures[("latency", clock, source, end, "max")] = float(late)
+        elif fields[0] == "driver":
+            drivers.setdefault(fields[1], []).append(fields[2])
+    return figures, drivers
+
+
+def fit_library(raw, path, kind, figures, drivers, factors, loads, header):
+    # Writes the early or the late library of the pair from the writer's
+    # model. Setup, hold and clock tree arcs take the measured figures. Each
+    # clock to output table is moved so that at the constraints' load it
+    # gives the measured arrival of its side, and its slope is derated as the
+    # driving cell is. Tables of transitions that no clock edge makes are
+    # left out.
+    side = "min" if kind == "early" else "max"
+    with open(raw) as handle:
         lines = handle.readlines()
-    kept = []
-    port = None
-    related = kind = None
+    kept = [header + "\n"]
+    capacitance = {}
+    port = related = timing = sense = None
     group = None
-    dropped = 0
+    dropped = []
+    used = set()
+    fitted = 0
     for line in lines:
         text = line.strip()
+        if group is not None:
+            group.append(line)
+            depth += text.count("{") - text.count("}")
+            if depth > 0:
+                continue
+            table = group
+            group = None
+            name = table[0].strip().split("(")[0]
+            transition = "rise" if "rise" in name else "fall"
+            if timing in ("rising_edge", "falling_edge"):
+                edge = "rise" if timing == "rising_edge" else "fall"
+                key = ("output", port, related, edge, transition, side)
+                if key not in figures:
+                    if key[:5] + ({"min": "max", "max": "min"}[side],) in figures:
+                        raise CheckError(f"{port} has no {side} arrival after the {edge} edge of {related}, "
+                                         f"only the other side")
+                    dropped.append(f"{port} {edge} {transition} {name}")
+                    continue
+                used.add(key)
+                if name.startswith("cell_"):
+                    axis_line = next(entry for entry in table if entry.strip().startswith("index_1"))
+                    values_line = next(entry for entry in table if entry.strip().startswith("values"))
+                    axis = [float(value) for value in axis_line.split('"')[1].split(",")]
+                    values = [float(value) for value in values_line.split('"')[1].split(",")]
+                    load = load_of(port, loads) + capacitance[port]
+                    cells = drivers.get(port, [])
+                    if len(cells) != 1:
+                        raise CheckError(f"{port} has {len(cells)} drivers")
+                    factor = factors.get((side, cells[0]), factors[(side, None)])
+                    anchor = table_value(axis, values, load)
+                    moved = [figures[key] + factor * (value - anchor) for value in values]
+                    indent = values_line[:len(values_line) - len(values_line.lstrip())]
+                    table[table.index(values_line)] = indent + 'values("' + ",".join(f"{value:.5f}" for value in moved) + '");\n'
+                    fitted += 1
+            elif timing in ("min_clock_tree_path", "max_clock_tree_path"):
+                source = transition
+                if sense == "negative_unate":
+                    source = "fall" if transition == "rise" else "rise"
+                key = ("latency", port, source, transition, timing[:3])
+                table = replace_scalar(table, figures, key, port)
+                used.add(key)
+                fitted += 1
+            elif timing and timing.split("_")[0] in ("setup", "hold"):
+                check, edge = timing.split("_")
+                edge = "rise" if edge == "rising" else "fall"
+                key = (check, port, related, edge, transition)
+                table = replace_scalar(table, figures, key, port)
+                used.add(key)
+                fitted += 1
+            kept.extend(table)
+            continue
         match = re.match(r'pin\("(.+)"\) \{$', text)
         if match:
             port = match.group(1)
+        elif text.startswith("bus("):
+            port = None
+        elif text.startswith("timing() {"):
+            related = timing = sense = None
         elif text.startswith("related_pin :"):
             related = text.split('"')[1]
         elif text.startswith("timing_type :"):
-            kind = text.split(":")[1].strip(" ;")
-        if group is None and port in edges and text.endswith("{") and text.split("(")[0] in (
-                "cell_rise", "cell_fall", "rise_transition", "fall_transition"):
-            transition = "rise" if "rise" in text.split("(")[0] else "fall"
+            timing = text.split(":")[1].strip(" ;")
+        elif text.startswith("timing_sense :"):
+            sense = text.split(":")[1].strip(" ;")
+        elif text.startswith("capacitance :") and port:
+            capacitance[port] = float(text.split(":")[1].strip(" ;"))
+        elif text.startswith("library ("):
+            line = line.replace(")", f"_{kind})", 1)
+        if re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(", text) \
+                and text.endswith("{"):
             group = [line]
             depth = 1
-            keep = (related, kind, transition) in edges[port]
-            continue
-        if group is not None:
-            group.append(line)
-            depth += line.count("{") - line.count("}")
-            if depth == 0:
-                if keep:
-                    kept.extend(group)
-                else:
-                    dropped += 1
-                group = None
             continue
         kept.append(line)
+    unused = [key for key in figures if key not in used and key[-1] not in ("min", "max")]
+    unused += [key for key in figures if key not in used and key[-1] == side]
+    if unused:
+        raise CheckError(f"{len(unused)} measured figures have no arc in the model, first {' '.join(unused[0])}")
     with open(path, "w") as handle:
         handle.writelines(kept)
-    return dropped
+    return fitted, dropped
+
+
+def replace_scalar(table, figures, key, port):
+    if key not in figures:
+        raise CheckError(f"no measured figure for the arc {' '.join(key)} of {port}")
+    values_line = next(entry for entry in table if entry.strip().startswith("values"))
+    indent = values_line[:len(values_line) - len(values_line.lstrip())]
+    table[table.index(values_line)] = indent + f'values("{figures[key]:.5f}");\n'
+    return table
 
 
 def run_tool(tool, script, log, environment):
@@ -240,32 +403,44 @@ def build(results, views, work):
             "QSMP_VIEW_SOURCE_SDC": os.path.join(ROOT, source),
             "QSMP_VIEW_SDC": os.path.join(views, f"qsmp_{mode}.sdc"),
         })
+    models = os.path.join(work, "models")
+    os.makedirs(models, exist_ok=True)
     for mode, corner in MODELS:
         name = f"qsmp_{mode}_{corner}"
         sessions[name] = ("openroad", os.path.join(FLOW_SCRIPTS, "timing_model.tcl"), os.path.join(logs, f"{name}.log"), {
             "QSMP_VIEW_LIBS": " ".join(libraries[corner]),
             "QSMP_VIEW_ODB": odb,
             "QSMP_VIEW_SPEF": spef,
-            "QSMP_VIEW_SDC": view_sdc(mode, os.path.join(work, "sdc"), "model"),
+            "QSMP_VIEW_SDC": view_sdc(mode, os.path.join(work, "sdc")),
             "QSMP_VIEW_LIBRARY": name,
-            "QSMP_VIEW_MODEL": os.path.join(views, f"{name}.lib"),
+            "QSMP_VIEW_MODEL": os.path.join(models, f"{name}.lib"),
         })
+
+    # Models of an earlier naming or build would be taken for views.
+    for stale in sorted(glob.glob(os.path.join(views, "qsmp_*.lib"))):
+        os.remove(stale)
+        print(f"removed {stale}")
     records = run_sessions(sessions)
 
     # COPIES AND GENERATOR LINES
     shutil.copyfile(os.path.join(results, "6_final.gds"), os.path.join(views, "qsmp.gds"))
     shutil.copyfile(spef, os.path.join(views, "qsmp.spef"))
     prepend(os.path.join(views, "qsmp.lef"), f"# qsmp abstract, {generator('abstract.tcl')}")
+
+    # EARLY AND LATE MODELS
     for mode, corner in MODELS:
         name = f"qsmp_{mode}_{corner}"
-        edges = {}
-        for fields in records[name][0]:
-            if fields[0] == "clock_output":
-                edges.setdefault(fields[1], set()).add(tuple(fields[2:5]))
-        dropped = drop_clock_tables(os.path.join(views, f"{name}.lib"), edges)
-        print(f"{name}: {dropped} tables of transitions that no clock edge makes left out at {' '.join(sorted(edges))}")
-        prepend(os.path.join(views, f"{name}.lib"),
-                f"/* qsmp timing model, {mode} mode at {CORNER_NAMES[corner]}, {generator('timing_model.tcl')} */")
+        figures, drivers = model_figures(records[name][0])
+        factors = derate_factors(mode)
+        loads = port_loads(os.path.join(ROOT, MODES[mode]))
+        for kind in KINDS:
+            header = (f"/* qsmp timing model, {kind} library of {mode} mode at {CORNER_NAMES[corner]}, "
+                      f"{generator('timing_model.tcl')} */")
+            fitted, dropped = fit_library(os.path.join(models, f"{name}.lib"), os.path.join(views, f"{name}_{kind}.lib"),
+                                          kind, figures, drivers, factors, loads, header)
+            ports = sorted({entry.split()[0] for entry in dropped})
+            print(f"{name}_{kind}: {fitted} tables fitted, {len(dropped)} of transitions that no clock edge makes "
+                  f"left out at {' '.join(ports) or 'no port'}")
     print(f"views in {views}: {time.time() - began:.0f} s")
 
 

@@ -154,8 +154,9 @@ figure = "power_mw"
 max = 71.893
 
 # HAND-OFF VIEWS
-# make views writes them from the final database; the committed copies come
-# from run 16's layout.
+# make views writes them from the final database, an early and a late
+# Liberty library for each mode and corner; the committed copies come from
+# run 19's layout.
 [[rebuilt]]
 committed = "views/qsmp.lef"
 built = "build/views/qsmp.lef"

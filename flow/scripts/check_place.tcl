@@ -57,7 +57,7 @@ foreach line $setup_lines {
   incr unconstrained
   puts $line
 }
-utl::info FLW 952 "check_setup lists $spare pins of spare cells"
+utl::info FLW 954 "check_setup lists $spare pins of spare cells"
 if {$unconstrained} {
   fail "check_setup finds $unconstrained unconstrained or unclocked items, see $setup_report"
 }

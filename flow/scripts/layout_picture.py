@@ -193,6 +193,9 @@ for column, width in zip(columns, widths):
 
 caption = top_row - rows * pitch - TEXT / 2
 text(f"die {die.width():.2f} x {die.height():.2f} um, M8 and M9 supply mesh not drawn", left, caption, TEXT)
+if spares:
+    caption -= pitch
+    text(f"spare groups drawn {SPARE_RIM:.1f} um larger on every side", left, caption, TEXT)
 world = pya.DBox(die.left - MARGIN, caption - TEXT * 1.5, die.right + MARGIN, die.top + MARGIN)
 
 # DRAWING
@@ -213,7 +216,7 @@ for name, layer in layers.items():
     if name == "macro":
         node.frame_color, node.fill_color, node.width = 0x000000, 0xFFFFFF, 2
     elif name == "spare":
-        node.frame_color, node.fill_color, node.width = 0x000000, 0x000000, 1
+        node.frame_color, node.fill_color, node.width = 0x000000, 0xFF00FF, 1
     elif name in ("die", "text"):
         node.frame_color, node.fill_color = 0x000000, 0x000000
     else:

@@ -28,10 +28,6 @@ foreach line [split $annotation "\n"] {
 set ::clock_tree_built 1
 read_sdc $::env(QSMP_VIEW_SDC)
 
-# The timing model leaves every derate out of its arcs, so the flat figures
-# are taken without them too.
-unset_timing_derate
-
 # INPUTS
 # Setup and hold at a port, as the timing model counts them: the data delay
 # from the port against the clock latency at the register, with the
@@ -92,7 +88,9 @@ foreach port [get_ports -quiet *] {
             set figure [expr {$clock_delay + [$end margin] - $data}]
             set kind hold
           }
-          puts "@@ input $name $edge $kind [get_full_name [$end target_clk]] $figure [get_full_name [$end pin]]"
+          set target [$end target_clk_edge]
+          set target_edge [expr {[sta::ClockEdge_transition $target] == "^" ? "rise" : "fall"}]
+          puts "@@ input $name $edge $kind [get_full_name [$end target_clk]] $target_edge $figure [get_full_name [$end pin]]"
         }
       }
     } else {
@@ -106,5 +104,35 @@ foreach port [get_ports -quiet *] {
       }
     }
   }
+}
+# CLOCK LATENCY
+# Earliest and latest clock arrival at the clock pin of every register,
+# latch, clock gate and macro, by clock edge.
+set latencies [dict create]
+foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {max min} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} {
+          continue
+        }
+        set edge [expr {$mark == "^" ? "rise" : "fall"}]
+        set latency [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+        set key [list $clock $edge $transition $side]
+        if {![dict exists $latencies $key]
+            || ($side == "max" && $latency > [dict get $latencies $key])
+            || ($side == "min" && $latency < [dict get $latencies $key])} {
+          dict set latencies $key $latency
+        }
+      }
+      $paths finish
+    }
+  }
+}
+dict for {key latency} $latencies {
+  puts "@@ latency [join $key] $latency"
 }
 puts "@@ end"
