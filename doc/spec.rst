@@ -204,7 +204,7 @@ lost nor counted twice.
 
 h is 0.5 sample (0x8000). The proportional term moves theta by at most
 Kp e / 2^20 samples a pulse. With the loop gains used for tracking (Kp up to
-64) and the detector's range near lock (|e| below about 2000) that is 0.12
+64) and the detector's range near lock (``|e|`` below about 2000) that is 0.12
 sample, and the jitter of the laser against the ADC clock is well below 0.1
 sample, so theta stays above -0.25 in tracking. h = 0.5 doubles that and is
 the most the window allows for TAPS = 6.

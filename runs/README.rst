@@ -13,7 +13,8 @@ globally routed database), then the detailed route, and ``make signoff`` ends
 the layout with ``make -C flow hold_report``. From run 13 on, that eco is the
 only hold repair before the detailed route; from run 16 on, ``route`` ends
 with ``make -C flow route_eco``, which swaps cells of any path still under
-21 ps of hold at FF to RVT.
+21 ps of hold at FF to RVT. From run 19 on, the spare groups are placed and
+fixed after pin placement, ahead of global placement.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,26 @@ with ``make -C flow route_eco``, which swaps cells of any path still under
      - 0
      - 6,441.5 (50,321 cells)
      - SIGNOFF PASS (28 passed, record N/A while recording); signoff.csv written byte-identical to the committed one; own scripts 8 of 8
+   * - `19 <19_spare_cells.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2c9c2a8 (spare cells)
+     - +132.0
+     - 0
+     - +21.1 (FF)
+     - 0
+     - 0
+     - 6,484.5 (50,709 cells, 396 of them spare)
+     - SIGNOFF FAIL on rebuilt alone (the commit held release 1.1's views), 27 passed, goals of release 1.2 judged; signoff.csv written; views built from it pass check_views and rebuilt
+   * - `20 <20_release.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 2209ea7
+     - +132.0
+     - 0
+     - +21.1 (FF)
+     - 0
+     - 0
+     - 6,484.5 (50,709 cells, 396 of them spare)
+     - release 1.2: SIGNOFF PASS (29 passed) under the release bars, goals judged; own scripts 9 of 9; every database equal to run 19's
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -218,10 +239,11 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 16 and again, byte for byte, in run 18 from a clean checkout, against
-which later runs are compared. ``crossing_skew.rpt`` is the crossing-skew
-report of runs 16 and 17 (equal), a hand-off item. ``layout.png`` is the
-final layout of runs 16 and 17 (equal).
+run 19 from a clean checkout, against which later runs are compared.
+``crossing_skew.rpt`` is the crossing-skew report of run 19's final
+database, a hand-off item, and ``spare_cells.txt`` the spare-cell list that
+``make -C flow spare_cells`` wrote from it. ``layout.png`` is the final
+layout of run 19.
 
 .. image:: placed.png
 
@@ -234,6 +256,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 17's final database, drawn by ``make -C flow
-layout_picture`` with the cells coloured by unit and the supply mesh left
-out.
+The layout picture is run 19's final database, drawn by ``make -C flow
+layout_picture`` with the cells coloured by unit, the spare groups marked
+and the supply mesh left out.

@@ -12,20 +12,23 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 17, drawn by `make -C flow
-layout_picture` with the standard cells coloured by unit, the macros white,
-the pins marked by side and the supply mesh left out.
+The picture is the final layout of run 19, which release 1.2 (run 20)
+reproduced, drawn by `make -C flow layout_picture` with the standard cells
+coloured by unit, the 44 spare-cell groups in magenta, the macros white, the
+pins marked by side and the supply mesh left out.
 
-The block is **signed off and released as 1.1**: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit dd83243 (run 17)
+The block is **signed off and released as 1.2**: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 2209ea7 (run 20)
 ended in `SIGNOFF PASS qsmp: 29 passed` under the release bars, with the
-goals of release 1.1 (placed cells, cell area, power) judged by sign-off,
-and the project's own scripts passed 8 of 8. Release 1.1 takes back the
-cells, area and power that release 1.0 spent on hold repair, with the RTL
-and testbench unchanged (section "Release 1.1" below). The table below
-gives run 17's figures; release 1.0's are in its section.
+goals of release 1.2 (placed cells without spares, spare share, cell area,
+power) judged by sign-off, and the project's own scripts passed 9 of 9.
+Release 1.2 adds spare cells for metal-only changes and delivers timing
+models with early and late figures and sign-off's derates, with the RTL and
+testbench unchanged (section "Release 1.2" below). The table below gives
+run 20's figures; releases 1.1 and 1.0 have their own sections.
 
-Release 1.0 (run 12) stays signed off: `make signoff
+Release 1.1 (run 17, commit dd83243) stays signed off, and so does
+release 1.0 (run 12): `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of commit ad9d801 rebuilt it
 from the RTL to GDS, built and checked the hand-off views, and ended in
 `SIGNOFF PASS qsmp: 29 passed` under the release bars (lock, frozen,
@@ -39,7 +42,8 @@ and the outline (184.68 by 92.34 um) is a goal of the locked limits.
 
 Power and IR drop are estimates: they rest on the macros' abstract,
 typical-only models, to which sign-off adds the locked per-macro figures
-(the run 10 record gives the breakdown). Figures are run 17's.
+(the run 10 record gives the breakdown). Figures are run 20's, which
+equal run 19's.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -51,26 +55,27 @@ typical-only models, to which sign-off adds the locked per-macro figures
 | equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
 | fixed latency | at most 24 core cycles, identical | K = 10 clk_div2 cycles, 21 or 22 core cycles, from the bench's block lines | own check_latency | met |
 | tracking loop | at most 14 core cycles | 12 | own check_latency | met |
-| setup, 1.0 GHz, SS with OCV | no violation; release 1.1: func at least +130 ps, shift at least +700 ps | +139.7 ps (func), +706.6 ps (shift) | signoff slack | met |
-| hold, every mode and corner | no violation; the flow keeps 20 ps | func +41.3 / +31.8 / +21.3, shift +41.3 / +31.8 / +21.3 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
-| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.1: at most 51,000 | 50,321 plus 16 macros (release 1.0: 53,620) | signoff placement, goals | met |
-| cell area | release 1.1: below release 1.0's 6,836.65 um2 | 6,441.5 um2 | signoff placement, goals | met |
+| setup, 1.0 GHz, SS with OCV | no violation; release 1.2: func at least +130 ps, shift at least +700 ps | +132.0 ps (func), +708.2 ps (shift) | signoff slack | met |
+| hold, every mode and corner | no violation; the flow keeps 20 ps | func +37.0 / +30.1 / +21.1, shift +37.0 / +30.1 / +21.1 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
+| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.2: at most 51,000 besides the spares | 50,313 plus 396 spare cells and 16 macros (release 1.1: 50,321) | signoff placement, goals | met |
+| spare cells | release 1.2: at most 1.2% of placed cells, every placed cell within 20 um of a group | 396 in 44 groups (0.78%), largest distance 17.98 um | signoff goals, `make -C flow spare_cells` | met |
+| cell area | release 1.2: below release 1.0's 6,836.65 um2 | 6,484.5 um2, 46.2 um2 of it spare | signoff placement, goals | met |
 | outline | 184.68 x 92.34 um (17,053 um2), locked goal | 17,053.4 um2 | signoff goals | met |
-| starting utilization | 53% | 53.0% from synthesis, 56.4% final | own check_floorplan, signoff | met |
+| starting utilization | 53% | 53.0% from synthesis, 56.7% final | own check_floorplan, signoff | met |
 | SLVT share | at most 25% | 0.00% (no SLVT cell) | own check_slvt | met |
-| insertion delay | 350 ps clk_core, 420 ps divided | 263.4 / 263.8 / 266.7 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
-| skew in each domain | 80 ps | 38.6 / 20.6 / 38.6 / 7.9 ps (with clk_ring, SS) | own check_clock_tree | met |
-| crossing skew | 80 ps (trim target 40 ps) | 16.0 ps worst | own check_crossing_skew | met |
-| clock-path transition | 60 ps at every corner and mode (SDC); release 1.1: at most 54 ps at SS | 52.7 ps worst (SS), 37.0 (TT), 31.1 (FF), every tree pin in both modes | own check_clock_slew | met |
-| port register skew | signoff's bars | 14.9 ps worst | signoff clocks | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 247.9 / 265.0 / 268.7 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 42.5 / 20.6 / 42.8 / 40.4 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 18.1 ps worst | own check_crossing_skew | met |
+| clock-path transition | 60 ps at every corner and mode (SDC); release 1.2: at most 54 ps at SS | 52.6 ps worst (SS), 44.4 (TT), 42.5 (FF), every tree pin in both modes | own check_clock_slew | met |
+| port register skew | signoff's bars | 42.0 ps worst (shift, SS, bar 500 ps) | signoff clocks | met |
 | scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
 | static IR drop | 2.5% per rail | 1.74% VDD, 1.88% VSS | signoff ir | met (estimate) |
-| routing | M1 to M7, no violation | 0 violations, 234,440 um | signoff routing | met |
+| routing | M1 to M7, no violation | 0 violations, 234,343 um | signoff routing | met |
 | transition, capacitance, fanout | Liberty and SDC limits | no pin over its limit in either mode at any corner | signoff electrical | met |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
-| hand-off views | read back; models within 5 ps of flat timing | worst model difference 1.8 ps (func SS); LEF, Liberty, netlist and SPEF read back | make views | met |
-| power | estimate; release 1.1: below release 1.0's 71.894 mW | 71.0 mW at TT, 62.3 mW of it in the macros and 8.67 mW in the standard cells (release 1.0: 71.9, 9.55) | signoff power, goals | met (estimate) |
+| hand-off views | read back; release 1.2: early and late models with sign-off's derates, within 5 ps of flat timing and never optimistic by more than 1 ps | worst difference 0.001 ps, none optimistic, in every library and in the chip's reading of each pair; LEF, Liberty, netlist and SPEF read back | make views | met |
+| power | estimate; release 1.2: below release 1.0's 71.894 mW | 70.9 mW at TT, 62.3 mW of it in the macros and 8.53 mW in the standard cells (release 1.1: 71.0, 8.67) | signoff power, goals | met (estimate) |
 
 ## Release 1.0
 
@@ -216,32 +221,126 @@ What stays open or estimated in release 1.1:
 - Nearly every scan input still carries one hold cell (3,957 of 4,350).
 - Capture with scan_en low was neither simulated nor run through ATPG.
 
+## Release 1.2
+
+Release 1.2 is the state of commit 2209ea7, signed off by run 20: `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean clone of that
+commit, with an empty HOME, ended in `SIGNOFF PASS qsmp: 29 passed` under
+the release bars, with sign-off judging the four goals of release 1.2, and
+`scripts/own_signoff.sh` passed 9 of 9. Commit 2209ea7 carries the views
+and `runs/signoff.csv` of run 19, the clean-checkout `make signoff
+SIGNOFF_ARGS=--record` of commit 2c9c2a8, which changed the layout, and
+run 20 reproduced run 19's databases file for file (the GDS and SPEF differ
+only in their date stamps). The commit that carries run 20's record and this section
+begins "Release 1.2" and changes only documents. Release 1.2 rebuilds from
+a checkout of its commit:
+
+    git checkout 2209ea7
+    make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
+
+What changed against release 1.1, and why
+([runs/19_spare_cells.rst](runs/19_spare_cells.rst),
+[runs/20_release.rst](runs/20_release.rst)):
+
+- Spare cells, so that a logic change after the base layers are frozen can
+  be made in metal. 44 groups of nine cells (a configuration flop, two
+  inverters, NAND, NOR, AO21, XOR, AO22 and a tie-low cell) stand on a
+  lattice over the rows, outside the macro halos, the room in front of the
+  macros' pin edges and the pin spans, so that every placed cell lies
+  within 20 um of a group (17.98 um in run 20). The plan and its sizes are
+  in the specification's "Spare cells" subsection, reviewed with findings
+  S1 to S5 in the review table. `flow/scripts/spare_cells.tcl` places them,
+  fixed and untouchable, after pin placement and ahead of global
+  placement, and `make -C flow spare_cells` writes the list that a
+  metal-only change starts from ([runs/spare_cells.txt](runs/spare_cells.txt))
+  and checks ties, open outputs, the count and the distance.
+- Timing models with both sides. Each mode and corner is now an early and
+  a late Liberty library (`views/qsmp_MODE_CORNER_early.lib` and
+  `_late.lib`), with setup and hold at every input, the earliest and the
+  latest clock-to-output at every output, the port wire counted in, and
+  sign-off's derates (5% OCV early and late, 10% on the macros) applied, so
+  that the chip reads them without derating the block's arcs again. `make
+  views` holds every figure to derated flat timing of the final netlist
+  and SPEF, within 5 ps and never optimistic by more than 1 ps, and reads
+  each pair back as the chip would. The integration notes give the
+  commands.
+- Nothing else in the flow, constraints, RTL or testbench changed. The
+  placement around the spare groups moved the worst functional setup path
+  by 7.7 ps (+139.7 to +132.0 ps, the same endpoint), and the tree builder
+  built the clk_core tree with one level fewer (29 fewer cells, 15.5 ps
+  less insertion delay); `route_eco` swapped six flops to RVT for hold, the
+  first time that path acted in a whole sign-off run.
+- The 9.7 ps that shift-mode setup lost in release 1.1 is explained: its
+  budget counts from the mean clk_core register arrival, which release
+  1.1's clock tree made 10.5 ps later. In release 1.2 the mean is 5.4 ps
+  earlier again and the slack +708.2 ps.
+
+| figure | release 1.1 (run 17) | release 1.2 (run 20) |
+|---|---|---|
+| placed cells besides spares (goal at most 51,000) | 50,321 | 50,313 |
+| spare cells, tie cells included (goal at most 1.2%) | none | 396 (0.78%) in 44 groups |
+| hold cells / clock tree cells | 4,350 / 666 | 4,358 / 637 |
+| cell area (goal below 6,836.65 um2) | 6,441.5 um2 | 6,484.5 um2 |
+| power at TT, estimate (goal below 71.894 mW), standard cells | 71.012 mW, 8.670 | 70.873 mW, 8.531 |
+| setup func / shift, SS | +139.7 / +706.6 ps | +132.0 / +708.2 ps |
+| hold func and shift, SS / TT / FF | +41.3 / +31.8 / +21.3 ps | +37.0 / +30.1 / +21.1 ps |
+| clock-path transition, SS / TT / FF | 52.7 / 37.0 / 31.1 ps | 52.6 / 44.4 / 42.5 ps |
+| insertion clk_core / clk_div2 / clk_div4, SS | 263.4 / 263.8 / 266.7 ps | 247.9 / 265.0 / 268.7 ps |
+| skew clk_core / clk_div2 / clk_div4 / clk_ring, SS | 38.6 / 20.6 / 38.6 / 7.9 ps | 42.5 / 20.6 / 42.8 / 40.4 ps |
+| crossing skew, worst | 16.0 ps | 18.1 ps |
+| static IR drop, estimate | 1.74% VDD, 1.88% VSS | 1.74% VDD, 1.88% VSS |
+| timing models | late clock-to-output only, no derate; worst 1.8 ps from flat | early and late, derated; worst 0.001 ps from flat, none optimistic |
+
+The flow's `hold_report` and sign-off give the same hold and setup in
+every mode and corner. The release contains the items listed under release
+1.0, as they stand in commit 2209ea7, with ten Liberty libraries in place
+of five, run 20's record, and the spare-cell list.
+
+What stays open or estimated in release 1.2:
+
+- Power and IR drop remain estimates on the macros' abstract, typical-only
+  models, and timing through the macros uses their typical view at every
+  corner, derated by 10%.
+- The models changed from release 1.1 (the LEF did not), so a chip timed
+  against release 1.1 or 1.0 must be timed again with the pairs.
+- The setup and hold figures at the inputs are scalars for a sharp edge at
+  the pin, since the views leave the driving cell out.
+- The worst clock-path transition at TT and FF (44.4 ps at the input of
+  `clkbuf_leaf_76`, the farthest of 21 leaf buffers on one level-4 BUFx12
+  in the ADC band, with the tree one level shallower) and the clk_ring skew of 40.4 ps (one early ring port register)
+  rose against release 1.1; both are within their limits, and the tree was
+  left as built.
+- No metal-only change was routed; the spare check was tested on planted
+  uses in copies of a placed database.
+- Nearly every scan input still carries one hold cell (3,973 of 4,358).
+- Capture with scan_en low was neither simulated nor run through ATPG.
+
 ## Closed and open
 
 Closed: the specification and interface ([doc/](doc/)), the review table
-with findings R1 to R14 and C1 to C6, the full RTL at TAPS = 4 and its
-freeze, the reference model and its cases, the self-checking testbench with
-coverage and mutants in CI, unit tests of the limits that the bench cannot
-reach, the constraints of both modes with a clock-path transition limit,
-the flow from synthesis to GDS with its floorplan, grid, scan, clock-tree,
-per-mode hold repair and report scripts, the whole sign-off with the
-project's own scripts (runs 11, 12, 14, 16 and 17), the hand-off views (`make views`, committed
-LEF and Liberty under `views/`), the integration notes
-([doc/integration.rst](doc/integration.rst)), release 1.0 (run 12) and
-release 1.1 (run 17), with the accounting and classification of the hold
-cells, the flow changes and their runs (13 to 18), the transition at FF on
-scan_en's tree, and the formal proofs of the three surviving mutants.
-There is no pending row and no open item of release 1.1. The
-crossing-skew script (`scripts/check_crossing_skew.py`) is a hand-off item,
-and its report from run 17 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt).
+with findings R1 to R14, C1 to C6 and S1 to S5, the full RTL at TAPS = 4
+and its freeze, the reference model and its cases, the self-checking
+testbench with coverage and mutants in CI, unit tests of the limits that
+the bench cannot reach, the constraints of both modes with a clock-path
+transition limit, the flow from synthesis to GDS with its floorplan, spare
+cells, grid, scan, clock-tree, per-mode hold repair and report scripts, the
+whole sign-off with the project's own scripts (runs 11, 12, 14, 16, 17, 19
+and 20), the hand-off views (`make views`, committed LEF and early and late
+Liberty under `views/`), the integration notes
+([doc/integration.rst](doc/integration.rst)), releases 1.0 (run 12), 1.1
+(run 17) and 1.2 (run 20), with the accounting and classification of the
+hold cells, the flow changes and their runs (13 to 20), the transition at
+FF on scan_en's tree, the cause of release 1.1's shift-mode setup loss, and
+the formal proofs of the three surviving mutants. There is no pending row
+and no open item of release 1.2. The crossing-skew script
+(`scripts/check_crossing_skew.py`) is a hand-off item, and its report from
+run 19 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt); the spare-cell
+list is [runs/spare_cells.txt](runs/spare_cells.txt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- The `route_eco` swap path has been through the final stage and
-  sign-off's layout and timing checks only on a test copy of run 16 with a
-  raised margin, not in a whole sign-off run.
 - Three control mutants survive the bench (a histogram bank's read enable
   forced on, twice, and the clk_div2 port's acknowledge clear). Each is now
   proven equivalent by a formal miter of its enclosing unit
@@ -253,13 +352,21 @@ Open and weak points:
   and sign-off counts the macros' power about twice (their Liberty power
   plus the locked per-macro figure). The drop is fed over every M9 pin shape
   because no bump positions are known.
-- The timing models carry no OCV derate and give clock-to-output for the
-  late side only; the integration notes say what the chip must add.
-- Nearly every scan input still carries one hold cell (3,957 of 4,350 in run
-  17, as in runs 14 and 16):
-  clock-to-Q into the next flop's SI leaves a few ps short of the flow's
-  20 ps margin at FF.
-- The worst hold at FF is 21.3 ps, 1.3 ps above the flow's margin (run 17).
+- The models' setup and hold at the inputs are scalars for a sharp edge at
+  the pin. Their figures equal derated flat timing to 0.001 ps because the
+  builder and the check use the same timer on the same netlist and
+  parasitics; the check catches a wrong fit or an edited arc, not an error
+  of the timer itself.
+- No metal-only change has been routed with the spare cells; the spare
+  check was shown working on planted uses in copies of a placed database.
+- Nearly every scan input still carries one hold cell (3,973 of 4,358 in run
+  19): clock-to-Q into the next flop's SI leaves a few ps short of the
+  flow's 20 ps margin at FF.
+- The worst hold at FF is 21.1 ps, 1.1 ps above the flow's margin, and
+  functional setup at SS is 2.0 ps above release 1.2's +130 ps target
+  (run 19).
+- The worst clock-path transition at TT and FF and the clk_ring skew rose
+  in release 1.2 (see its section), within their limits.
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
@@ -297,8 +404,9 @@ cells TAPS=N`, `make -C flow cts`, `make -C flow hold_report` (hold and setup
 of each mode at SS, TT and FF), `make -C flow stage_cells` (cells added at
 each stage), `make -C flow hold_cells` (hold cells by the endpoints they
 serve), `make -C flow hold_estimate` (global-route against extracted hold
-slack of the repaired endpoints), `make formal` and `make -C flow
-macro_drop`.
+slack of the repaired endpoints), `make -C flow spare_cells` (the spare-cell
+list and its checks, on the final database), `make formal` and `make -C
+flow macro_drop`.
 
 | folder | contents |
 |---|---|
@@ -312,6 +420,6 @@ macro_drop`.
 | flow/ | the implementation flow and its Tcl scripts |
 | scripts/ | the project's own checks and the view builder |
 | signoff/ | the sign-off configuration and locked limits |
-| views/ | the committed LEF abstract and Liberty models, equal to those `make views` builds |
-| runs/ | run table, records, recorded figures and the crossing-skew report |
+| views/ | the committed LEF abstract and the early and late Liberty models, equal to those `make views` builds |
+| runs/ | run table, records, recorded figures, the crossing-skew report and the spare-cell list |
 | doc/ | specification, interface, integration notes, review table, test plan |
