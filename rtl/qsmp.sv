@@ -269,6 +269,7 @@ module qsmp #(
   qsmp_east u_east (
     .clk           (clk_div2),
     .reset         (div2_reset),
+    .core_reset    (core_reset),
     .block_valid   (block_valid),
     .block_hash    (block_hash),
     .block_index   (block_index),

@@ -2,6 +2,7 @@
 module qsmp_east (
   input  logic         clk,
   input  logic         reset,
+  input  logic         core_reset,     // clk_core domain reset, as seen at this edge
   input  logic         block_valid,
   input  logic [191:0] block_hash,
   input  logic [15:0]  block_index,
@@ -101,6 +102,14 @@ module qsmp_east (
       east_valid <= 1'b0;
       east_block <= 16'd0;
       east_alarm <= 1'b0;
+    end else if (core_reset) begin
+      // The divided reset lags the core reset by two clk_div2 edges, and the
+      // divider restarts before it takes hold. No word leaves at an edge at
+      // which the core domain is in reset.
+      east_data <= 64'd0;
+      east_valid <= 1'b0;
+      east_block <= 16'd0;
+      east_alarm <= health_alarm;
     end else begin
       east_data <= send ? send_data : 64'd0;
       east_valid <= send;

@@ -113,14 +113,16 @@ module qsmp_loop (
 
   // The products are not shifted down as carry-save rows. The integrator and
   // the step are shifted up instead, and the sums are taken from the top bits.
+  // The integrator's increment Ki e / 256 is rounded to nearest, half up: the
+  // constant 128 sits in bit 7 of the shifted integrator, which is zero.
   logic [1:0][28:0]   integrator_rows;
-  logic [28:0]        integrator_total;  // 256 integrator + Ki e
+  logic [28:0]        integrator_total;  // 256 integrator + Ki e + 128
   logic signed [20:0] integrator_sum;
   logic [1:0][28:0]   step_rows;
   logic [1:0][28:0]   loop_rows;
   logic [24:0]        loop_total;        // 16 (step + integrator) + Kp e
 
-  assign integrator_rows = add3(29'(integrator) << 8, ki_product[0], ki_product[1]);
+  assign integrator_rows = add3((29'(integrator) << 8) | 29'd128, ki_product[0], ki_product[1]);
   assign integrator_total = integrator_rows[0] + integrator_rows[1];
   assign integrator_sum = integrator_total[28:8];
 
