@@ -151,8 +151,9 @@ clock must run while it is asserted.
      - ring node and the ring side of every transfer
      - 80 ns (4 clk_ring cycles)
      - clk_ring
-     - a packet at the first clk_ring edge after the ring domain leaves
-       reset, if ring_in_valid was low at an edge before it
+     - byte 0 of a packet from the second clk_ring edge after the one that
+       samples rst_ring_n high, if ring_in_valid was low at the edge before
+       it
 
 The 100 ns of rst_core_n include four clk_ring cycles, so that the ring side
 sees the reset and clears its handshakes. clk_ring must therefore run during

@@ -355,17 +355,19 @@ high, and followed by at least one cycle with ring_in_valid low.
      - status: bit 0 done, bit 1 error, bits 7:2 passed through
 
 The node samples ring_in at every clk_ring edge, in reset too. A packet
-starts at an edge where ring_in_valid is high after an edge where it was low.
-A packet whose valid falls before its eighth byte is discarded and none of its
-bytes is forwarded. Bytes after the eighth, while valid stays high, are
+starts at an edge t0 where ring_in_valid is high after an edge where it was
+low, and byte k is sampled at edge t0 + k. A packet whose valid falls before
+its eighth byte is discarded and none of its bytes is forwarded. A read in
+such a packet still acts if ring_in_valid was high at t0 + 3, and a COEF read
+then holds its lane for one pulse. A write acts only if ring_in_valid is
+still high at t0 + 7. Bytes after the eighth, while valid stays high, are
 neither decoded nor forwarded. After a ring reset the node therefore waits
 for ring_in_valid low before it frames again, so a reset in the middle of a
 packet cannot misframe later packets.
 
 Every framed packet leaves on ring_out 8 clk_ring cycles after it arrived:
-byte k, sampled at edge t0 + k, is driven after edge t0 + k + 8. Packets for
-other nodes, and packets with other operations, pass unchanged. This node's
-number is 1.
+byte k is driven after edge t0 + k + 8. Packets for other nodes, and packets
+with other operations, pass unchanged. This node's number is 1.
 
 For a packet addressed to this node the outgoing status byte has bit 0 set,
 and bit 1 set when the access was refused. A read replaces bytes 3 to 6 by
@@ -385,8 +387,11 @@ at t0 + 3 for a read.
 A write updates the register at that third edge of its domain, so a register
 seen at edge e includes writes that acted before e. A read captures the
 register as seen at that third edge, except a coefficient read, which is
-captured one core edge later when the table's output is valid. The read
-data goes out in bytes 3 to 6 of the same packet.
+captured one core edge later when the table's output is valid. The
+destination raises its acknowledge at the edge at which the write acts or the
+read is captured. ID and RING_STATUS are held by the node itself and read as
+seen at clk_ring edge t0 + 3. The read data goes out in bytes 3 to 6 of the
+same packet.
 
 An access is refused, with the error bit set and no effect, when:
 
@@ -598,12 +603,12 @@ Requests that meet on one resource
    * - scan of the closed banks against the last write of its window
      - the scan starts after that write; no count is lost
    * - ring read in flight when its domain is reset
-     - refused (data bytes zero, error bit set) if the reset is seen before
-       the acknowledge; a read already acknowledged returns the value it
+     - refused (data bytes zero, error bit set) if the reset is seen no later
+       than the acknowledge; a read already acknowledged returns the value it
        captured
    * - ring transfer in flight when the ring is reset
-     - the request is withdrawn; a write that has not acted is lost, one that
-       has acted stays
+     - the packet and its answer are lost; which requests still act is given
+       under "Ring reset"
    * - seed write while the extractor runs
      - refused with the error bit; the seed is unchanged
    * - extractor enabled or disabled in mid-block
@@ -638,9 +643,12 @@ clk_div2 and clk_div4 domains take the core reset through two flip-flops on
 their own clocks, so they leave reset two of their own edges after the core
 domain, in the same order after every reset.
 
-While the core domain is in reset, ADC words are not accepted, east_valid is
-low, and every ring access to the clk_core, clk_div2 and clk_div4 registers
-is refused.
+While the core domain is in reset, ADC words are not accepted and every ring
+access to the clk_core, clk_div2 and clk_div4 registers is refused. After
+every clk_east edge at which the core domain is in reset, east_valid is low
+and east_data and east_block are zero, and east_alarm may take either value.
+A core reset can therefore cut a block after its first or second word, and
+the receiver must discard a block of fewer than three words.
 
 After power-up the divider's phase is arbitrary until the first core reset
 that starts from a running divider, so the receiver must take its phase from
@@ -659,11 +667,15 @@ rst_ring_n resets the ring node and the clk_ring side of every transfer. It
 does not touch the registers of the other domains. The delay line is
 emptied, so packets in flight are lost. Each destination domain sees the
 ring reset through its own two flip-flops and clears its side of the
-handshake.
+handshake. A transfer whose request was raised at or before the clk_ring edge
+that samples rst_ring_n low still acts in its domain. One raised at the next
+edge may act or be lost, because the synchronized ring reset rises at that
+same edge, and none is raised later while the ring domain is in reset.
 
-The minimum length of rst_ring_n low is 80 ns, four clk_ring cycles. A packet
-may start at the first clk_ring edge after the ring domain leaves reset,
-provided ring_in_valid was low at an edge before it.
+The minimum length of rst_ring_n low is 80 ns, four clk_ring cycles. Byte 0
+of a packet may be sampled from the second clk_ring edge after the one that
+samples rst_ring_n high, provided ring_in_valid was low at the edge before
+it.
 
 Resets in scan mode
 ~~~~~~~~~~~~~~~~~~~
