@@ -175,7 +175,10 @@ clk_div2. A core reset restarts the divider and the pulse index, and the
 phase after it depends on the length of the reset. The runs that feed one
 pulse every core cycle with every word valid, and deliver no block after a
 core reset in mid-run, are exempt from the phase rule: workload, health,
-ring, ring_reset and loop_step. Every other run must show both phases.
+ring and ring_reset. The bench exempts loop_step as well, whose phase steps
+are taken at a period of exactly 4 samples. The blocks of its second part,
+after the core reset, end at both phases, and the generator checks that on
+the model. Every other run must show both phases.
 
 Scan mode
 ~~~~~~~~~
@@ -309,11 +312,15 @@ Runs
        lane, every domain on clk_core in scan mode
    * - core_reset
      - a core reset in each ring cycle of a read and a write into each of
-       the three domains; a reset alone in mid-traffic, then a valid ADC word
-       and a ring write in the first cycle after it
+       the three domains; traffic with proportional gain only, and six core
+       resets against a delivered block, sampled one edge before its first
+       word, at each of its three words and between them, with resets of
+       100 and 101 core cycles; a reset alone in mid-traffic, then a valid
+       ADC word and a ring write in the first cycle after it
      - R4, R12, C1, C6
-     - core reset, transfers under reset, histogram clear, first east word
-       after reset
+     - core reset, transfers under reset, histogram clear, east port
+       cleared during a core reset, blocks cut by a reset, first window and
+       first east word after each reset
    * - ring_reset
      - a ring reset from each ring cycle around a write into each domain,
        with a read that shows whether the write acted; a reset over a packet
@@ -335,9 +342,14 @@ Runs
      - histogram clear, first window and first east word after reset
    * - loop_step
      - proportional gain only (Kp 255, Ki 0) and three steps in the pulse
-       phase (+0.3, -0.3 and +0.15 sample), with THETA and INTEGRATOR reads
+       phase (+0.3, -0.3 and +0.15 sample), with THETA and INTEGRATOR reads;
+       then a core reset, low loop gains (Kp 11, Ki 1) with the other
+       registers at their reset values, and pulses every 4.025 samples that
+       start 1.9 samples behind theta, with THETA and INTEGRATOR read near
+       the end
      - R14
-     - tracking loop latency of 12 core cycles
+     - tracking loop latency of 12 core cycles, integrator rounding,
+       acquisition from behind, one sample per pulse after it
 
 Every run also carries the common checks above, so R3 (east changes against
 clk_east), R6 (fixed latency) and C1 (clk_east never at 1 GHz in functional

@@ -176,12 +176,14 @@ def back_end(case, seed, threshold=THRESHOLD_CODE):
     case.write(qm.EXT_CTRL, 1)
 
 
-def run_model(case, core_edges=None):
+def run_model(case, core_edges=None, rounding=qm.INTEGRATOR_ROUND):
     core, ring = case.inputs()
     if core_edges is not None:
         core = core[:core_edges]
         ring = ring[:(core_edges + CORE_PER_RING - 1) // CORE_PER_RING]
-    return qm.QsmpModel().run(core, ring)
+    model = qm.QsmpModel()
+    model.integrator_round = rounding
+    return model.run(core, ring)
 
 
 def theta_at(case, word):
@@ -206,9 +208,9 @@ def pulse_train(case, seed, start, period, offset=0.0, jitter=pulses.JITTER):
     return pulses.PulseTrain(seed, 4 * start + theta + offset, count, period, jitter=jitter)
 
 
-def traffic(case, start, trains, seed, stuck=(), valid=None):
+def traffic(case, start, trains, seed, stuck=(), valid=None, noise=pulses.NOISE):
     """ADC words from `start` to the end of the run, with stretches of stuck codes."""
-    codes = pulses.render(start, case.core_cycles - start, trains, seed=seed)
+    codes = pulses.render(start, case.core_cycles - start, trains, noise=noise, seed=seed)
     for first, length, code in stuck:
         codes[first - start:first - start + length] = code
     case.adc(start, codes, None if valid is None else valid[start:])
@@ -280,9 +282,9 @@ def write_case(case, model):
     lines.append("f" * 8 + "000")
     write_lines(os.path.join(folder, "ringout.hex"), lines)
 
-    # blocks whose three words all leave inside the run
+    # blocks whose three words all leave inside the run, none cut by a reset
     lines = [f"{block.last.E:08x}{block.index & 0xFFFF:04x}" for block in model.blocks
-             if block.delivered and block.first_word_edge is not None and block.first_word_edge + 4 < case.core_cycles]
+             if block.delivered and block.words_sent == 3 and block.first_word_edge + 4 < case.core_cycles]
     lines.append("f" * 12)
     write_lines(os.path.join(folder, "blocks.hex"), lines)
 
@@ -301,9 +303,7 @@ def change_list(changes, first):
 def finish(case, model):
     """Common checks, and the edge from which the east outputs are compared."""
     later = [edge for edge in model.div2_reset_edges if edge >= case.second_reset]
-    require(later and not model.east_during_reset,
-            f"east words while the core domain is in reset at {model.east_during_reset[:3]}, "
-            f"or no clk_div2 reset after core edge {case.second_reset}")
+    require(later, f"no clk_div2 reset after core edge {case.second_reset}")
     case.compare_from_core = later[0]
     check_latency(model)
     return model
@@ -330,7 +330,7 @@ def run_workload():
     return case, model
 
 
-def block_positions(model):
+def block_positions(model, after=0):
     """Slot of each delivered block's last sample, and boundaries inside one capture."""
     slots = {0: 0, 1: 0}
     phases = {0: 0, 1: 0}
@@ -338,7 +338,7 @@ def block_positions(model):
     div2 = set(model.div2_edge_list)
     by_index = {s.index: s for s in model.samples if s.index is not None}
     for block in model.blocks:
-        if not block.delivered:
+        if not block.delivered or block.close_edge < after:
             continue
         slots[block.last.slot] += 1
         phases[0 if block.last.E in div2 else 1] += 1
@@ -436,6 +436,7 @@ def run_edge_high():
 ENTROPY_CYCLES = 51400
 LOW_CODE = 256                  # an ADC stuck this low quantizes to 0, which no pulse reaches
 LOW_COUNT = 1 << 12             # zeros in the third window
+PHASE_GAP = 44000               # an invalid word in the fourth window
 
 
 def capture_edge(model, sample):
@@ -474,6 +475,10 @@ def entropy_case(held=None, gap=None, low=None, reads=()):
     if gap is not None:
         word, length = gap
         valid[word:word + length] = 0
+
+    # One invalid word loses an odd number of pulses with theta near 2, so
+    # the blocks after it close at the other clk_div2 phase.
+    valid[PHASE_GAP] = 0
     stuck = [] if low is None else [(low[0], low[1] - low[0], LOW_CODE)]
     traffic(case, start, [train], 503, stuck=stuck, valid=valid)
     return case, start
@@ -822,9 +827,81 @@ def transfer_resets(case, reset, offsets):
     return results
 
 
+# Core edge that samples rst_core_n low, against the first word's edge F of
+# a delivered block
+EAST_RESET_PHASES = {
+    -1: "before the first word",
+    0: "at the first word",
+    1: "between the first and second words",
+    2: "at the second word",
+    3: "between the second and third words",
+    4: "at the third word",
+}
+EAST_RESET_SETTLE = 6           # blocks delivered after a reset before the next
+CORE_RESET_CYCLES = 84000
+
+
+def first_word_edge(close_edge, bypass):
+    """Core edge of a block's first east word, from its close edge, with the
+    divider running: block register, phase delay unless bypassed, east register."""
+    return close_edge + (4 if bypass else 6)
+
+
+def east_restart(case, line, length, gain, seed):
+    """A core reset, then the loop gain and the extractor again."""
+    case.core_reset(line, length)
+    case.skip_to((line + length) // CORE_PER_RING + 4)
+    case.write(qm.LOOP_GAIN, gain)
+    for word, value in enumerate(seed):
+        case.write(qm.SEED + word, value)
+    case.write(qm.EXT_CTRL, 1)
+
+
+def place_east_resets(case, gain, seed):
+    """Resets against the east words of delivered blocks, one for each phase.
+
+    The model steps edge by edge. When a delivered block closes, a reset is
+    placed at the next phase against its first word. The resets alternate
+    between 100 and 101 core cycles, which moves the pulse grid against the
+    restarted divider, so blocks end at both clk_div2 phases."""
+    model = qm.QsmpModel()
+    model.core_inputs, model.ring_inputs = case.inputs()
+    phases = list(EAST_RESET_PHASES)
+    resets = []
+    known = 0
+    released = 0
+    settled = 0
+    for n in range(case.core_cycles):
+        if not phases:
+            break
+        if n % CORE_PER_RING == 10:
+            model.ring_edge((n - 10) // CORE_PER_RING)
+        model.core_edge(n)
+        for block in model.blocks[known:]:
+            if not block.delivered or block.close_edge < released:
+                continue
+            settled += 1
+            if phases and settled > EAST_RESET_SETTLE:
+                line = first_word_edge(block.close_edge, block.bypass) + phases.pop(0)
+                length = CORE_RESET_MIN + len(resets) % 2
+                east_restart(case, line, length, gain, seed)
+                model.core_inputs, model.ring_inputs = case.inputs()
+                resets.append((line, length))
+                released = line + length
+                settled = 0
+        known = len(model.blocks)
+    require(not phases, f"only {len(resets)} resets against the east words fit in the run")
+    return resets
+
+
 def run_core_reset():
-    def build(reset_line=None, gain_packet=None):
-        case = Case("core_reset", 51200)
+    # Proportional gain only, so that the run does not depend on the
+    # rounding of the integrator.
+    kp, _ = pulses.loop_gains()
+    seed = seed_words(np.random.RandomState(802))
+
+    def build(east=(), reset_line=None, gain_packet=None):
+        case = Case("core_reset", CORE_RESET_CYCLES)
         power_up(case)
 
         # Core resets in each cycle of transfers into the three domains. The
@@ -837,11 +914,15 @@ def run_core_reset():
         series = transfer_resets(case, reset, range(7))
 
         load_tables(case)
-        kp, ki = pulses.loop_gains()
-        front_end(case, 0, (kp, ki))
+        front_end(case, 0, (kp, 0))
         start = case.cursor * CORE_PER_RING + 40
-        train = pulse_train(case, 801, start, 4.04)
-        back_end(case, seed_words(np.random.RandomState(802)))
+        train = pulse_train(case, 801, start, 4.0)
+        back_end(case, seed)
+        traffic(case, start, [train], 804)
+
+        # resets against the east words of delivered blocks
+        for line, length in east:
+            east_restart(case, line, length, kp, seed)
 
         # a reset alone in mid-traffic, then the loop and extractor again
         if reset_line is not None:
@@ -849,25 +930,30 @@ def run_core_reset():
             case.skip_to(gain_packet - 40)
             case.read(qm.RING_STATUS)
             case.read(qm.THETA)
-            case.write(qm.LOOP_GAIN, (ki << 8) | kp, at=gain_packet)
+            case.write(qm.LOOP_GAIN, kp, at=gain_packet)
             for lane, weight in enumerate(pulses.matched_filter_weights()):
                 case.write(qm.MF_WEIGHT + lane, weight)
             back_end(case, seed_words(np.random.RandomState(803)))
-        traffic(case, start, [train], 804)
-        return case, series, finish(case, run_model(case))
+        return case, series
 
-    case, series, model = build()
-    blocks = [b for b in model.blocks if b.delivered]
-    require(blocks, "no block before the reset")
+    case, series = build()
+    east = place_east_resets(case, kp, seed)
+    case, series = build(east)
+    model = finish(case, run_model(case))
+    released = sum(east[-1])
+    blocks = [b for b in model.blocks if b.delivered and b.close_edge > released]
+    require(blocks, "no block after the resets against the east words")
     line = quiet_reset_line(model, blocks[0].first_word_edge + 400)
 
     # The gain write is raised at the first ring edge that sees the core
     # domain out of reset.
-    case, series, model = build(line, 0)
+    case, series = build(east, line, 0)
+    model = finish(case, run_model(case))
     seen = model.ring_core_seen
     first_free = next(k for k in range(line // CORE_PER_RING, len(seen)) if not seen[k] and seen[k - 1])
     gain_packet = first_free - qm.WRITE_REQUEST_OFFSET
-    case, series, model = build(line, gain_packet)
+    case, series = build(east, line, gain_packet)
+    model = finish(case, run_model(case))
     gain = [t for t in model.transfers if t.address == qm.LOOP_GAIN and t.packet.t0 >= line // CORE_PER_RING]
     seen = model.ring_core_seen
     require(gain and gain[0].result == "ok" and seen[gain[0].raise_edge - 1] and not seen[gain[0].raise_edge],
@@ -884,15 +970,38 @@ def run_core_reset():
     delivered_after = [b for b in model.blocks if b.delivered and b.close_edge > line]
     changed = [t.packet.t0 for t in model.transfers
                if t.op == qm.OP_READ and t.result == "ok" and t.rdata != t.captured]
-    covers("core_reset", {
+
+    # blocks met by each reset against the east words
+    lines = [first for first, _ in east]
+    met = {}
+    for first in lines:
+        for block in model.blocks:
+            if block.delivered and block.first_word_edge is not None and first - 4 <= block.first_word_edge <= first + 1:
+                met.setdefault(first - block.first_word_edge, []).append(block)
+    cleared = {}
+    for _, _, word in model.east_cleared:
+        cleared[word] = cleared.get(word, 0) + 1
+    between = [b for b in model.blocks if b.delivered and released < b.close_edge < line]
+    phases = block_positions(model)[1]
+
+    goals = {
         "ADC word in the first cycle after the reset": bool(first_word),
         "blocks after the reset": bool(delivered_after),
         "refused and accepted transfers in every domain": all("r" in v and "a" in v for v in outcomes.values()),
         "acknowledged reads keep the value read": not changed,
+    }
+    goals.update({f"a reset {name}": bool(met.get(offset)) for offset, name in EAST_RESET_PHASES.items()})
+    goals.update({
+        "second and third words cleared at the port": cleared.get(1, 0) > 0 and cleared.get(2, 0) > 0,
+        "blocks after the last reset against a block": bool(between),
+        "last pulses at both core phases": min(phases.values()) >= 5,
     })
+    covers("core_reset", goals)
     summary_text = ", ".join(f"{d} {'write' if o == qm.OP_WRITE else 'read'} {''.join(v)}" for (d, o), v in outcomes.items())
     case.notes.append(f"transfers under reset (a accepted, r refused): {summary_text}")
-    case.notes.append(f"reset at core cycle {line}, gain write raised at ring edge {gain.raise_edge}, "
+    case.notes.append(f"resets against east words sampled at core edges {lines}, words cleared at the port "
+                      f"by word {cleared}, blocks by phase of E {phases}")
+    case.notes.append(f"reset alone at core cycle {line}, gain write raised at ring edge {gain.raise_edge}, "
                       f"{len(delivered_after)} blocks delivered after it")
     return case, model
 
@@ -1070,8 +1179,19 @@ def run_both_resets():
     return case, model
 
 
+LOOP_STEP_CYCLES = 43800
+STEPS_END = 33000               # the phase steps and their reads are over
+BEHIND_STEP = 1638              # one pulse every 4.025 samples
+BEHIND_GAIN = 0x010B            # Kp 11, Ki 1
+BEHIND_PERIOD = 4.025
+BEHIND_LEAD = 1.9               # first pulse after theta, in samples
+BEHIND_LEVELS = np.arange(110, 339, 38, dtype=float)
+BEHIND_NOISE = 1.5
+ACQUIRE_WORDS = 2000
+
+
 def run_loop_step():
-    case = Case("loop_step", 33000)
+    case = Case("loop_step", LOOP_STEP_CYCLES)
     start = standard_start(case, gains=(255, 0))
     train = pulse_train(case, 1201, start, 4.0)
 
@@ -1088,21 +1208,79 @@ def run_loop_step():
         case.read(qm.THETA)
         case.read(qm.INTEGRATOR)
     traffic(case, start, [train], 1203)
+
+    # A core reset after the steps leaves the coefficient tables loaded and
+    # every register at its reset value. The ADC stays idle until the pulses
+    # behind theta.
+    steps_model = run_model(case, STEPS_END + 400)
+    line = quiet_reset_line(steps_model, STEPS_END)
+    case.core_reset(line)
+    case.adc_valid[line:] = 0
+    case.adc_data[line:] = 0
+    case.skip_to((line + CORE_RESET_MIN) // CORE_PER_RING + 4)
+    case.write(qm.LOOP_STEP, BEHIND_STEP)
+    case.write(qm.LOOP_GAIN, BEHIND_GAIN)
+    behind_start = case.cursor * CORE_PER_RING + 40
+
+    # Pulses behind theta at the loop's own rate. With the increment's floor
+    # the integrator drifts down and theta settles at -h, where no slip can
+    # bring it back.
+    behind = pulse_train(case, 1301, behind_start, BEHIND_PERIOD, offset=BEHIND_LEAD)
+    behind.amplitudes = np.resize(BEHIND_LEVELS, len(behind.times))
+    for word, value in enumerate(seed_words(np.random.RandomState(1302))):
+        case.write(qm.SEED + word, value)
+    case.write(qm.THRESHOLD, 0)
+    case.write(qm.EXT_CTRL, 1)
+
+    # state at the ports near the end
+    case.skip_to(case.ring_cycles - 80)
+    for _ in range(4):
+        case.read(qm.THETA)
+        case.read(qm.INTEGRATOR)
+    traffic(case, behind_start, [behind], 1303, noise=BEHIND_NOISE)
     model = finish(case, run_model(case))
 
     # theta_c moves first at c = word + 12, word being the first word with the step
     theta = np.array(model.theta_trace)
     before = [int(np.abs(np.diff(theta[word:word + 12])).max()) for word, _ in steps]
     first = [int(theta[word + 12] - theta[word + 11]) for word, _ in steps]
+
+    # acquisition from behind, and the same pulses with the floor of the increment
+    floor = run_model(case, rounding=0)
+    tail = slice(case.core_cycles - 2000, case.core_cycles)
+    floor_theta = np.array(floor.theta_trace[tail])
+    first_word = behind_start + ACQUIRE_WORDS
+    checked = check_pulse_count(model, behind, first_word, case.core_cycles - 40)
+    try:
+        check_pulse_count(floor, behind, first_word, case.core_cycles - 40)
+        floor_matched = True
+    except GenerationError:
+        floor_matched = False
+    locked = np.nonzero(np.array(floor.theta_trace[behind_start:]) == qm.THETA_FLOOR)[0]
+    reads = {t.address: t.rdata for t in model.transfers
+             if t.address in (qm.THETA, qm.INTEGRATOR) and t.result == "ok" and t.act_edge > case.core_cycles - 2000}
+    delivered = [b for b in model.blocks if b.delivered and b.close_edge > line]
+    phases = block_positions(model, after=line)[1]
     covers("loop_step", {
         "theta still for 12 cycles after each step": max(before) < 200,
         "theta follows each step at the twelfth": all(np.sign(r) == np.sign(a) and abs(r) > 200
                                                       for r, (_, a) in zip(first, steps)),
-        "no integrator": model.integrator == 0,
+        "no integrator during the steps": steps_model.integrator == 0,
+        "theta away from -h at the end": theta[tail].min() > qm.THETA_FLOOR + 0x4000,
+        "one sample per pulse after acquisition": checked > 0,
+        "the floor of the increment locks theta at -h": (floor_theta == qm.THETA_FLOOR).all() and not floor_matched,
+        "THETA and INTEGRATOR read near the end": set(reads) == {qm.THETA, qm.INTEGRATOR},
+        "20 blocks after the reset": len(delivered) >= 20,
+        "last pulses at both core phases after the reset": min(phases.values()) >= 5,
     })
-    responses = first
     case.notes.append(f"largest theta step in the 12 cycles after each laser step {before}, "
-                      f"then {responses} (2^-16 sample)")
+                      f"then {first} (2^-16 sample)")
+    case.notes.append(f"reset at core cycle {line}, {checked} pulses matched one to one from word {first_word}, "
+                      f"theta {theta[tail].min() / 65536:.3f} to {theta[tail].max() / 65536:.3f} in the last 2000 words, "
+                      f"THETA {reads[qm.THETA]:08x} INTEGRATOR {reads[qm.INTEGRATOR]:08x} read near the end, "
+                      f"{len(delivered)} blocks after the reset, by phase of E {phases}")
+    case.notes.append(f"with the floor of the increment theta reaches -h at word {behind_start + locked[0]} and stays, "
+                      f"INTEGRATOR {floor.integrator & 0xFFFFFFFF:08x} at the end")
     return case, model
 
 

@@ -11,6 +11,7 @@ THETA_WRAP = 0x40000            # 4.0 samples
 THETA_FLOOR = -0x8000           # -h, h = 0.5 sample
 THETA_CEIL = 0x7FFFF            # 8 - 2^-16
 INTEGRATOR_LIMIT = 1 << 19
+INTEGRATOR_ROUND = 128          # half of Ki e / 256, so the increment rounds to nearest
 BLOCK_SAMPLES = 40
 APT_WINDOW = 512
 RCT_COUNT_LIMIT = 255
@@ -166,6 +167,13 @@ def static_refusal(op, address, data):
     return None
 
 
+def integrator_step(integrator, ki_product, rounding=INTEGRATOR_ROUND):
+    """Integrator after one loop edge, with Ki e / 256 rounded to nearest, half up.
+    A rounding of 0 gives the floor of the increment instead."""
+    increment = (ki_product + rounding) >> 8
+    return clamp(integrator + increment, -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT - 1)
+
+
 def coef_taps(rows):
     """Signed taps of one lane from its table rows (None where unknown)."""
     taps = []
@@ -244,7 +252,7 @@ class Sample:
 
 class Block:
     __slots__ = ("index", "values", "enabled", "seed_version", "delivered", "hash",
-                 "last", "bypass", "close_edge", "first_word_edge")
+                 "last", "bypass", "close_edge", "first_word_edge", "words_sent")
 
     def __init__(self, index, seed_version):
         self.index = index
@@ -257,6 +265,7 @@ class Block:
         self.bypass = False
         self.close_edge = None
         self.first_word_edge = None
+        self.words_sent = 0
 
 
 class Window:
@@ -368,6 +377,7 @@ class QsmpModel:
         self.kp_product = 0
         self.ki_product = 0
         self.integrator = 0
+        self.integrator_round = INTEGRATOR_ROUND
         self.loop_sum = 0
         self.slot2 = [None, None]
         self.slot4 = [None, None, None, None]
@@ -418,7 +428,7 @@ class QsmpModel:
         self.holds = []
         self.east_changes = []
         self.ring_changes = []
-        self.east_during_reset = []
+        self.east_cleared = []
 
     # RESET STATE
 
@@ -619,7 +629,7 @@ class QsmpModel:
         gain = regs[LOOP_GAIN]
         kp_product = (gain & 0xFF) * self.detector
         ki_product = ((gain >> 8) & 0xFF) * self.detector
-        integrator = clamp(self.integrator + (self.ki_product >> 8), -INTEGRATOR_LIMIT, INTEGRATOR_LIMIT - 1)
+        integrator = integrator_step(self.integrator, self.ki_product, self.integrator_round)
         loop_sum = regs[LOOP_STEP] + self.integrator + (self.kp_product >> 4)
         if self.nco >= THETA_WRAP:
             nco = self.nco - THETA_WRAP
@@ -722,11 +732,16 @@ class QsmpModel:
         alarm_bits = regs[ALARM]
         east_alarm = 1 if alarm_bits else 0
         block = self.east_block
-        if self.east_word < 3 and block.delivered:
+        sending = self.east_word < 3 and block.delivered
+        if sending and self.core_sync2:
+            # The clk_div2 reset takes hold two of its edges after the divider
+            # restarts, so the core reset clears the port on those edges.
+            self.east_cleared.append((n, block.index, self.east_word))
+            sending = False
+        if sending:
             self.east = (east_alarm, 1, block.index & 0xFFFF,
                          (block.hash >> (64 * self.east_word)) & 0xFFFFFFFFFFFFFFFF)
-            if self.core_sync2:
-                self.east_during_reset.append(n)
+            block.words_sent += 1
         else:
             self.east = (east_alarm, 0, 0, 0)
 

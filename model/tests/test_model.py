@@ -92,3 +92,65 @@ def test_nco_wraps_without_step():
         else:
             assert theta[c + 1] == theta[c] + step
     assert wraps > 10
+
+
+def test_integrator_increment_rounds_to_nearest():
+    cases = {-1: 0, -127: 0, -128: 0, -129: -1, -383: -1, -384: -1, -385: -2,
+             127: 0, 128: 1, 383: 1, 384: 2, 0: 0}
+    for product, increment in cases.items():
+        assert qm.integrator_step(1000, product) == 1000 + increment
+    limit = qm.INTEGRATOR_LIMIT
+    assert qm.integrator_step(limit - 1, 255 * 4095) == limit - 1
+    assert qm.integrator_step(-limit, -255 * 4096) == -limit
+
+
+def stepped_model(case, last, changes=None):
+    """Model run edge by edge up to `last`, calling changes[n](model) before edge n."""
+    core, ring = case.inputs()
+    model = qm.QsmpModel()
+    model.core_inputs = core
+    model.ring_inputs = ring
+    for n in range(last + 1):
+        if changes and n in changes:
+            changes[n](model)
+        if n % 20 == 10:
+            model.ring_edge((n - 10) // 20)
+        model.core_edge(n)
+    return model
+
+
+def test_loop_uses_rounded_increment():
+    case = quiet_case()
+    for product, expected in ((-1, 5), (-128, 5), (-129, 4), (127, 5), (128, 6)):
+        def load(model, product=product):
+            model.integrator = 5
+            model.ki_product = product
+        model = stepped_model(case, 300, {300: load})
+        assert model.integrator == expected
+
+
+def test_core_reset_clears_east_words():
+    reference = stepped_model(quiet_case(), 400)
+    first = next(edge for edge in reference.div2_edge_list if edge >= 300)
+    case = quiet_case()
+    case.core_reset(first, 100)
+
+    # A delivered block leaves its first word at the edge that samples
+    # rst_core_n low, with ALARM set.
+    block = qm.Block(7, 0)
+    block.delivered = True
+    block.hash = (3 << 128) | (2 << 64) | 1
+
+    def inject(model):
+        model.phase_reg = block
+        model.div2_regs[qm.ALARM] = 1
+
+    model = stepped_model(case, first + 40, {first: inject})
+    changes = dict(model.east_changes)
+    assert changes[first] == (1, 1, 7, 1)
+    restart = [edge for edge in model.div2_edge_list if edge > first]
+    assert restart[:2] == [first + 7, first + 9]
+    assert [(n, word) for n, _, word in model.east_cleared] == [(first + 7, 1), (first + 9, 2)]
+    assert changes[first + 7] == (1, 0, 0, 0)
+    assert first + 9 not in changes
+    assert block.words_sent == 1

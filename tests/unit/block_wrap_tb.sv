@@ -9,6 +9,8 @@ module block_wrap_tb;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
+  logic         core_reset = 1'b0;
+  logic         health_alarm = 1'b0;
   logic [1:0]   pair_valid = 2'd0;
   logic [15:0]  pair_data = 16'd0;
   logic [1:0]   pair_early = 2'd0;
@@ -51,12 +53,13 @@ module block_wrap_tb;
   qsmp_east east (
     .clk           (clk),
     .reset         (reset),
+    .core_reset    (core_reset),
     .block_valid   (block_valid),
     .block_hash    (block_hash),
     .block_index   (block_index),
     .block_enabled (block_enabled),
     .block_bypass  (block_bypass),
-    .health_alarm  (1'b0),
+    .health_alarm  (health_alarm),
     .window_done   (1'b1),
     .window_pass   (1'b1),
     .east_data     (east_data),
@@ -251,6 +254,33 @@ module block_wrap_tb;
     end
     if (wraps != 1) begin
       fail($sformatf("index wrapped %0d times, expected once", wraps));
+    end
+
+    // The core reset clears the port while the block pipeline runs on, with
+    // east_alarm still following the health alarm.
+    health_alarm = 1'b1;
+    for (int sample = 0; sample < 40; sample += 2) begin
+      pair_valid = 2'b11;
+      pair_data = 16'($urandom());
+      pair_early = 2'b00;
+      cycle();
+    end
+    pair_valid = 2'b00;
+    drained = 0;
+    while (!east_valid && drained < 20) begin
+      cycle();
+      drained++;
+    end
+    if (!east_valid) begin
+      fail("no block before the core reset");
+    end
+    core_reset = 1'b1;
+    repeat (2) begin
+      cycle();
+      if (east_valid || east_data != '0 || east_block != '0 || !east_alarm) begin
+        fail($sformatf("core reset: valid %b block %h data %h alarm %b, expected a cleared port with the alarm",
+                       east_valid, east_block, east_data, east_alarm));
+      end
     end
 
     $display("block_wrap: %0d cycles, %0d blocks, %0d index wraps, %0d errors", cycles, blocks_seen, wraps, errors);

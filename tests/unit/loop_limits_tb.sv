@@ -13,6 +13,7 @@ module loop_limits_tb;
   localparam int INTEGRATOR_HIGH = (1 << 19) - 1;
   localparam int INTEGRATOR_LOW = -(1 << 19);
   localparam int FLAG_DELAY = 6;         // theta before E_c to the flags at E_c + 5
+  localparam int HALF_STEP = 128;        // rounds Ki e / 256 to nearest, half up
 
   logic               clk = 1'b0;
   logic               reset = 1'b1;
@@ -62,6 +63,10 @@ module loop_limits_tb;
     return value < low ? low : value > high ? high : value;
   endfunction
 
+  function automatic int increment(int product);
+    return (product + HALF_STEP) >>> 8;
+  endfunction
+
   function automatic int nco(int current, int sum);
     return current >= WRAP ? current - WRAP : clamp(current + sum, THETA_LOW, THETA_HIGH);
   endfunction
@@ -81,12 +86,22 @@ module loop_limits_tb;
   int loop_sum_top = -(1 << 30);
   int loop_sum_bottom = 1 << 30;
 
+  // Products on either side of a rounding step
+  localparam int ROUNDING_CASES = 6;
+  localparam int ROUNDING_PRODUCTS [ROUNDING_CASES] = '{-1, -128, -129, 127, 128, -384};
+  int rounding_seen [ROUNDING_CASES];
+
   task automatic model_edge();
     int integrator_sum;
     int sum_next;
 
     // The loop sum takes the integrator from before this edge.
-    integrator_sum = integrator + (ki_product >>> 8);
+    integrator_sum = integrator + increment(ki_product);
+    if (!reset) begin
+      for (int i = 0; i < ROUNDING_CASES; i++) begin
+        rounding_seen[i] += ki_product == ROUNDING_PRODUCTS[i];
+      end
+    end
     sum_next = step + integrator + (kp_product >>> 4);
     if (reset) begin
       theta_model = THETA_RESET;
@@ -209,7 +224,7 @@ module loop_limits_tb;
     int theta_second;
     theta_next = nco(theta_model, loop_sum);
     loop_next = step + integrator + (kp_product >>> 4);
-    integrator_next = clamp(integrator + (ki_product >>> 8), INTEGRATOR_LOW, INTEGRATOR_HIGH);
+    integrator_next = clamp(integrator + increment(ki_product), INTEGRATOR_LOW, INTEGRATOR_HIGH);
     theta_second = nco(theta_next, loop_next);
     if (theta_second >= WRAP) begin
       return 1 << 30;
@@ -219,8 +234,8 @@ module loop_limits_tb;
 
   function automatic int integrator_sum_after(int error);
     int integrator_next;
-    integrator_next = clamp(integrator + (ki_product >>> 8), INTEGRATOR_LOW, INTEGRATOR_HIGH);
-    return integrator_next + ((ki * error) >>> 8);
+    integrator_next = clamp(integrator + increment(ki_product), INTEGRATOR_LOW, INTEGRATOR_HIGH);
+    return integrator_next + increment(ki * error);
   endfunction
 
   // Greedy steering: each cycle the error that brings the chosen sum
@@ -261,6 +276,15 @@ module loop_limits_tb;
     run(-4096, 300);
     run(4095, 100);
     run(-4096, 300);
+
+    // Integrator increments at the rounding steps, from Ki 1 and Ki 3
+    set_loop(0, 1, 0);
+    foreach (ROUNDING_PRODUCTS[i]) begin
+      cycle(ROUNDING_PRODUCTS[i], 0, 0, 0);
+      run(0, 3);
+    end
+    set_loop(0, 3, 0);
+    run(-128, 4);
 
     // Exact limits of the integrator
     set_loop(0, 255, 0);
@@ -307,6 +331,11 @@ module loop_limits_tb;
     if (integrator_at_high == 0 || integrator_above_high == 0 || integrator_at_low == 0 || integrator_below_low == 0) begin
       fail($sformatf("integrator goals missed: %0d at top, %0d above, %0d at bottom, %0d below",
                      integrator_at_high, integrator_above_high, integrator_at_low, integrator_below_low));
+    end
+    foreach (rounding_seen[i]) begin
+      if (rounding_seen[i] == 0) begin
+        fail($sformatf("integrator never took the product %0d", ROUNDING_PRODUCTS[i]));
+      end
     end
     if (loop_sum_top != 65535 + INTEGRATOR_HIGH + ((255 * 4095) >>> 4)
         || loop_sum_bottom != INTEGRATOR_LOW + ((255 * -4096) >>> 4)) begin
