@@ -165,7 +165,9 @@ reach different flip-flops at different edges, and a request flop could then
 survive a reset that cleared its data.
 
 The clk_div2 and clk_div4 resets are ``core_reset`` passed through two
-flip-flops on their own clocks. The ring sees ``core_reset`` through a
+flip-flops on their own clocks. The divider restarts before the clk_div2
+reset takes hold, so the east output registers also take ``core_reset``
+itself and send nothing at a clk_div2 edge at which it is high. The ring sees ``core_reset`` through a
 ``qsmp_sync`` on clk_ring, and each destination domain sees the ring reset
 through a ``qsmp_sync`` on its own clock.
 
@@ -201,6 +203,12 @@ Word c is a slip when theta_c >= 4.0 and has no pulse. The wrap takes no step,
 because loop_sum already moved theta across the word edge. Below zero theta
 never wraps: it saturates at -h, so a pulse near the word edge is neither
 lost nor counted twice.
+
+At -h the loop is open. No slip can happen there, and theta leaves -h only
+when loop_sum turns positive, so a loop held at -h delivers a sample every
+word whatever the pulse rate. The loop has no drift of its own towards -h,
+because the integrator's increment is rounded to nearest (see "Loop
+filter").
 
 h is 0.5 sample (0x8000). The proportional term moves theta by at most
 Kp e / 2^20 samples a pulse. With the loop gains used for tracking (Kp up to
@@ -293,13 +301,18 @@ step is unsigned 16-bit.
 
    edge E_c + 9:   kp_prod <= Kp * e_c         (22 bits)
                    ki_prod <= Ki * e_c
-   edge E_c + 10:  integ    <= clamp(integ + (ki_prod >>> 8), -2^19, 2^19 - 1)
+   edge E_c + 10:  integ    <= clamp(integ + ((ki_prod + 128) >>> 8), -2^19, 2^19 - 1)
                    loop_sum <= step + integ + (kp_prod >>> 4)   (integ before this edge)
    edge E_c + 11:  NCO update above, giving theta_(c+12)
 
 Kp and Ki are LOOP_GAIN as seen at E_c + 9, step is LOOP_STEP as seen at
 E_c + 10. All loop registers update at every core edge, with e = 0 in cycles
 without a pulse.
+
+The integrator's increment is rounded to nearest, with halves rounded up.
+Truncated towards minus infinity, it would fall by one LSB for every negative
+e with ``|Ki e|`` below 256 and never rise for a positive one, and that drift
+walks theta back to -h (see "NCO and theta").
 
 Quantizer
 ~~~~~~~~~
