@@ -20,7 +20,6 @@ TIMEOUT = 1200
 # hold, since the chip times its scan chains through the block at both.
 MODELS = [("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
 MODES = {"func": "constraints/qsmp_func.sdc", "shift": "constraints/qsmp_shift.sdc"}
-CORNER_NAMES = {"ss": "SS, 0.63 V, 100 C", "tt": "TT, 0.70 V, 0 C", "ff": "FF, 0.77 V, 25 C"}
 
 # Each mode and corner gets an early library, read for min delays, and a
 # late one, read for max delays.
@@ -365,6 +364,17 @@ def prepend(path, line):
         handle.write(line + "\n" + text)
 
 
+# The header names the corner as the model's own nominal conditions give it.
+def corner_name(corner, model):
+    with open(model) as handle:
+        text = handle.read()
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+)\s*;", text, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[0-9.]+)\s*;", text, re.M)
+    if not voltage or not temperature:
+        raise CheckError(f"{model}: no nom_voltage or nom_temperature")
+    return f"{corner.upper()}, {float(voltage.group(1)):.2f} V, {float(temperature.group(1)):g} C"
+
+
 def build(results, views, work):
     began = time.time()
     for name in ("6_final.odb", "6_final.gds", "6_final.spef"):
@@ -430,13 +440,14 @@ def build(results, views, work):
     # EARLY AND LATE MODELS
     for mode, corner in MODELS:
         name = f"qsmp_{mode}_{corner}"
+        model = os.path.join(models, f"{name}.lib")
         figures, drivers = model_figures(records[name][0])
         factors = derate_factors(mode)
         loads = port_loads(os.path.join(ROOT, MODES[mode]))
         for kind in KINDS:
-            header = (f"/* qsmp timing model, {kind} library of {mode} mode at {CORNER_NAMES[corner]}, "
+            header = (f"/* qsmp timing model, {kind} library of {mode} mode at {corner_name(corner, model)}, "
                       f"{generator('timing_model.tcl')} */")
-            fitted, dropped = fit_library(os.path.join(models, f"{name}.lib"), os.path.join(views, f"{name}_{kind}.lib"),
+            fitted, dropped = fit_library(model, os.path.join(views, f"{name}_{kind}.lib"),
                                           kind, figures, drivers, factors, loads, header)
             ports = sorted({entry.split()[0] for entry in dropped})
             print(f"{name}_{kind}: {fitted} tables fitted, {len(dropped)} of transitions that no clock edge makes "
