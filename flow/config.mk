@@ -50,10 +50,10 @@ export QSMP_START_UTILIZATION = 0.53
 export QSMP_DIE_ASPECT = 2.0
 export PRE_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(QSMP_SCRIPTS)/scan_replace.tcl
-export IO_CONSTRAINTS = $(QSMP_SCRIPTS)/pins.tcl
 # Every signal pin stays where release 1.2 put it, so the chip's routing to
-# the block holds across RTL changes. With FOOTPRINT_TCL set, the flow skips
-# place_pins, and the spans in pins.tcl only record where the pins may lie.
+# the block holds across RTL changes. The pins are placed at floorplan and
+# the pin placement step keeps them. Pin constraints must stay off, since
+# place_pins stops on a pin group whose pins are all placed.
 export FOOTPRINT_TCL = $(QSMP_SCRIPTS)/pin_positions.tcl
 export MACRO_PLACEMENT_TCL = $(QSMP_SCRIPTS)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
