@@ -704,8 +704,8 @@ area:
    core        = 182.52 x 90.18 um (rows of 0.27 um, sites of 0.054 um)
    die         = core + 1.08 um on every side            = 184.68 x 92.34 um
 
-These figures come from the synthesized netlist of the frozen RTL (see "RTL
-freeze" below). The outline is fixed as DIE_AREA and CORE_AREA in the flow
+These figures come from the synthesized netlist of the RTL of commit 026c43a
+(see "RTL freeze" below). The outline is fixed as DIE_AREA and CORE_AREA in the flow
 configuration, and the floorplan step stops if a later netlist would start
 more than two points away from 53% in it.
 
@@ -737,6 +737,12 @@ The data flows west to east, and the floorplan follows it.
   clk_east at the middle of the east edge.
 - North edge: ring pins at 36 to 49%, beside the ring node. South edge: scan
   pins on both sides of the clock pins.
+
+The pin placer put the pins within these spans for release 1.2. Since then
+every signal pin is placed at floorplan where that layout has it
+(flow/scripts/pin_positions.tcl, written by scripts/pin_positions.py from
+release 1.2's LEF), so a change of the logic leaves the chip's routing to the
+block as it is.
 
 Macros keep halos of 2.16 um at their sides and 1.08 um above and below, and
 the northern and southern banks stand flush with the core edge, so no short
@@ -940,9 +946,11 @@ their test enable.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 026c43a, which every layout run from
-run 04 on was built from. The outline above is derived from its synthesized
-netlist. A later change to rtl/ needs a reason from a report, a review
+The RTL is frozen at the state of commit e56424e, which every layout run from
+run 21 on was built from. The outline above is derived from the synthesized
+netlist of commit 026c43a, the RTL of runs 04 to 20. Commit e56424e
+synthesizes to 5,983.6 um2 of cells against 5,977.1 um2, which leaves the
+starting utilization at 53.0%. A later change to rtl/ needs a reason from a report, a review
 finding or a failing test, and the commit that makes it names that reason.
 The macro models and the testbench are not part of the freeze.
 
