@@ -1,18 +1,18 @@
 name,figure,value
 qsmp,bench_out_mbps,4800
 qsmp,bench_raw_mbps,8000
-qsmp,cell_area_um2,6484.54
+qsmp,cell_area_um2,6487.56
 qsmp,core_area_um2,16459.7
 qsmp,die_area_um2,17053.4
 qsmp,excepted_endpoints,2158
 qsmp,exceptions,12
-qsmp,hold_slack_ns,0.021087
+qsmp,hold_slack_ns,0.021471
 qsmp,max_delays_ns,1
 qsmp,period_ns,1
-qsmp,placed_cells_without_spares,50313
-qsmp,power_mw,70.8733
-qsmp,setup_slack_ns,0.13198
-qsmp,spare_cells_pct,0.780926
-qsmp,synth_cells,48096
+qsmp,placed_cells_without_spares,50330
+qsmp,power_mw,70.7365
+qsmp,setup_slack_ns,0.131296
+qsmp,spare_cells_pct,0.780665
+qsmp,synth_cells,48178
 qsmp,timed_endpoints,19442
-qsmp,wire_length_um,234343
+qsmp,wire_length_um,233547
