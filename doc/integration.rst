@@ -8,31 +8,42 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-This is release 1.2, signed off by run 20 ("Run 20: release 1.2" in
-runs/), a clean-checkout release run that reproduced run 19's layout file
-for file. The committed views and the figures below are run 19's. Release
-1.1 is run 17 and release 1.0 run 12.
+These notes describe the block as run 22 laid it out ("Run 22: rounded
+integrator and east clear, pins fixed" in runs/), and the committed views and
+the figures below are that run's. Run 22 is not signed off: its sign-off
+failed on max transition at eight pins of scan_en's net (see the README).
+The last signed-off release is 1.2 (run 20), whose notes stand in its
+commit. Release 1.1 is run 17 and release 1.0 run 12.
 
-The layout and the timing models changed from release 1.1 to release 1.2,
-while the RTL, the pins, the outline and the constraints did not. The block
-now carries 44 groups of spare cells (section "Spare cells"), placed ahead of
-global placement, so the placement, the clock tree and the hold repair all
-moved a little. The committed LEF is byte-identical to release 1.1's. The
-mean arrival of clk_core at the block's registers is 13.9 ps earlier at SS
-and 7.1 ps earlier at FF, and the ADC's clock must be balanced to the new
-figure (section "Clocks").
+The RTL of run 22 mends two faults that releases 1.0 to 1.2 share. The
+tracking loop's integrator truncated its increment, so it could drift down
+and walk theta back to -h, where the loop locks up for good. The increment
+is now rounded to nearest (QSMP pulse sampler specification, section "Loop
+filter"). The east outputs ran on for two clk_div2 edges into a core reset.
+east_valid, east_data and east_block are now cleared at every clk_div2 edge
+at which the core domain is in reset, and the receiver must discard a block
+that a core reset cuts to fewer than three words (QSMP interface document,
+section "Core reset").
 
-Each mode and corner is now a pair of an early and a late library, and their
-arcs carry sign-off's derates (section "Views"). The single models of release
-1.1 carried no derate and only the late clock-to-output, so a chip timed
-against them must be timed again with the pairs, without derating the
-block's arcs itself. Against the release 1.1 models of func mode, the hold
-figures at the inputs moved by -31.1 to +27.9 ps at SS and -10.6 to +13.1 ps
-at FF, to at most 122.0 ps at SS (scan_in[6]) and 84.4 ps at FF
-(scan_in[4]), still below the mean clock arrival. The setup figures rose by
-4.8 to 93.1 ps at SS. The late clock-to-output moved by -18.1 to +40.2 ps at
-SS, port wire included, and the early one is 6.9 to 73.3 ps earlier than the
-single model's.
+The ports, the outline and the constraints are those of release 1.2, and
+every signal pin is placed where release 1.2 has it. The committed LEF is
+byte-identical to release 1.2's. The placement, the clock trees and the hold
+repair were built again for the new netlist. The mean clock arrivals at the
+block's registers are 3.2 to 7.4 ps earlier at SS and 1.7 to 3.3 ps earlier
+at FF (clk_core 3.2 and 2.3 ps), and the ADC's clock must be balanced to the
+new figure (section "Clocks").
+
+The timing models keep release 1.2's form, an early and a late library for
+each mode and corner with sign-off's derates (section "Views"), but every
+figure moved with the layout, so a chip timed against release 1.2 must be
+timed again. Against release 1.2's pairs of func mode, the setup figures at
+the inputs moved by -99.1 to +43.0 ps at SS and -35.8 to +17.1 ps at FF, the
+most at ring_in_valid. The hold figures moved by -34.1 to +31.4 ps at SS and
+-12.3 to +14.6 ps at FF, to at most 114.7 ps at SS (scan_in[6]) and 84.5 ps
+at FF (adc_data[34]), still below the mean clock arrival. The late
+clock-to-output moved by -24.5 to +20.6 ps at SS and -13.5 to +14.3 ps at FF,
+port wire included, and the early one by -20.9 to +17.6 ps at SS and -11.8
+to +12.9 ps at FF.
 
 .. image:: ../runs/layout.png
    :width: 600
@@ -71,7 +82,7 @@ clk_ring.
 Port delays are counted from each clock's mean arrival at the block's own
 registers, not from the clock pin. For the ADC this means that the ADC's
 launching clock must be balanced to clk_core as it arrives inside the block.
-In run 19 that arrival was, from the clk_core pin:
+In run 22 that arrival was, from the clk_core pin:
 
 .. list-table::
    :header-rows: 1
@@ -81,25 +92,25 @@ In run 19 that arrival was, from the clk_core pin:
      - mean arrival FF (ps)
      - latest register SS (ps)
    * - clk_core
-     - 218.6
-     - 134.6
-     - 247.9
+     - 215.4
+     - 132.3
+     - 250.1
    * - clk_div2
-     - 236.2
-     - 139.9
-     - 265.0
+     - 231.3
+     - 137.2
+     - 262.7
    * - clk_div4
-     - 236.9
-     - 136.8
-     - 268.7
+     - 233.0
+     - 135.1
+     - 262.6
    * - clk_ring (from its own pin)
-     - 144.0
-     - 79.8
-     - 161.0
+     - 136.6
+     - 76.5
+     - 152.7
 
 In func mode the port registers of clk_core, clk_div2 and clk_div4 lie
-within 9.2 ps of that mean at every corner, and those of clk_ring within
-31.9 ps.
+within 11.0 ps of that mean at every corner, and those of clk_ring within
+5.9 ps.
 
 Forwarded clock and the east port
 ---------------------------------
@@ -118,10 +129,10 @@ on clk_east and the data keeping their relative delay across the channel, so
 clk_east must be routed with east_* as one matched bundle.
 
 clk_east is balanced at its pin to the mean clk_div2 arrival at the 82 east
-registers, -1.2 ps at SS and -4.3 ps at FF in run 19. Its latency from the
-clk_core pin was 237.9 ps at SS and 137.9 ps at FF. In func mode every
-output met setup with at least +315.6 ps at SS (+727.0 ps on the east
-outputs) and hold with at least +35.3 ps at FF.
+registers, +6.6 ps at SS and +0.5 ps at FF in run 22. Its latency from the
+clk_core pin was 241.2 ps at SS and 140.5 ps at FF. In func mode every
+output met setup with at least +300.4 ps at SS (+728.9 ps on the east
+outputs) and hold with at least +34.7 ps at FF.
 
 The phase of clk_div2 against clk_core is arbitrary after power-up, so the
 receiver takes it from clk_east and never from clk_core.
@@ -219,7 +230,7 @@ at most. With scan_mode high both divider gates pass every clk_core edge and
 the ring node runs on clk_core, so clk_ring is not needed and clk_east follows
 clk_core. The shift constraints give the tester 40% of the 10 ns period at
 each end (4.0 ns input and output delay on every port). The shift simulation
-of run 19 held both resets high and found no wrong sample in any chain.
+of run 22 held both resets high and found no wrong sample in any chain.
 
 The divider flops, both reset synchronizers and the first stage of each of
 the eleven two-flop synchronizers are outside the chains. Capture with
@@ -383,7 +394,7 @@ straps at a 5.4 um pitch, and M7 landing straps under the M9 straps. Each
 macro has its own M5 straps at a 1.35 um pitch across its M4 supply bars.
 
 The static IR drop was computed with every M9 pin shape of each rail as an
-ideal source, because no bump positions are known. Run 19 read 1.74%
+ideal source, because no bump positions are known. Run 22 read 1.74%
 (12.2 mV) on VDD and 1.88% (13.2 mV) on VSS, both at the table
 lanes[2].u_lane/tables[1], against the specification's 2.5% (17.5 mV at
 0.7 V). The drop of the chip's grid up to these straps adds to those figures,
@@ -416,7 +427,7 @@ the nearest leaf net of its domain, and the flop is not scan-tested.
 Port budgets and loads
 ----------------------
 
-The block was signed off with these port environments at SS, TT and FF,
+The block is timed by sign-off with these port environments at SS, TT and FF,
 with SS (0.63 V, 100 C) the limiting corner for setup, 5% OCV on every cell
 and 10% on the macros. Every input is driven by a BUFx2_ASAP7_75t_R.
 
@@ -504,8 +515,8 @@ Latency and pulse index
 The latency from the ADC word that holds a block's last pulse to that block's
 first east word is exactly 10 clk_div2 cycles from the first clk_div2 edge
 after the sampling edge, which is 21 or 22 clk_core cycles. It is the same
-for every delivered block, at every pulse rate and after every reset. Run 19
-read 21 or 22 core cycles on each of the 1,929 blocks delivered by the
+for every delivered block, at every pulse rate and after every reset. Run 22
+read 21 or 22 core cycles on each of the 2,099 blocks delivered by the
 testbench.
 
 The host tags the output by pulse index and never by arrival time. Delivered
@@ -525,18 +536,18 @@ The figures that rest on them are estimates.
    :header-rows: 1
 
    * - figure
-     - run 19
+     - run 22
      - rests on
    * - power
-     - 70.9 mW at TT on the workload run, 62.3 mW of it in the macros
+     - 70.7 mW at TT on the workload run, 62.3 mW of it in the macros
      - the macros' typical Liberty (34.3 mW) plus the assumed 1.5 mW a table
        and 2.0 mW a bank (28.0 mW)
    * - static IR drop
      - 1.74% VDD, 1.88% VSS
      - the same macro power, and ideal sources on every M9 strap
    * - timing of paths through the macros
-     - within the block's worst slacks, setup +132.0 ps (SS) and hold
-       +21.1 ps (FF) in func
+     - within the block's worst slacks, setup +131.3 ps (SS) and hold
+       +21.9 ps (FF) in func
      - the typical view at every corner, derated by 10%
    * - LVS
      - pass
@@ -640,11 +651,11 @@ takes precedence over the chip's global derate. A chip that also derates
 timing checks sets ``-cell_check`` to 1.0 on the cell in the same way.
 
 We ran these commands in both tools on a small top with a flop driving
-adc_data[0] and a flop capturing east_data[0], with the func SS and FF pairs
-and a global 5% derate. OpenSTA and OpenROAD gave the same figures. The
+adc_data[0] and a flop capturing east_data[0], with run 22's func SS and FF
+pairs and a global 5% derate. OpenSTA and OpenROAD gave the same figures. The
 setup check at the capturing flop read the late library's clock-to-output
-(338.7 ps at SS, 193.4 ps at FF) and the hold check the early library's
-(291.1 ps at SS, 168.5 ps at FF), each equal to its table at the net's load,
+(333.5 ps at SS, 191.9 ps at FF) and the hold check the early library's
+(286.1 ps at SS, 166.7 ps at FF), each equal to its table at the net's load,
 so the cell derate of 1.0 had kept the global derate off the arcs. Without
 it, the global derate scales the model's arcs by another 5%.
 
@@ -695,7 +706,7 @@ under a top whose outputs carry the constraints' loads. The setup, hold and
 arrival figures that OpenSTA reports there are held to flat timing in the
 same way.
 
-On run 19's database every figure of both libraries of every pair, and
+On run 22's database every figure of both libraries of every pair, and
 every figure that OpenSTA read from the pairs, matched flat timing to within
 0.001 ps, for setup, hold, early and late clock-to-output and the clock tree
 arcs alike. The figures agree this closely because the models are fitted to
@@ -712,7 +723,7 @@ to catch a table moved to the wrong figure, side or load.
    * - qsmp_func_ss
      - 444
      - 0.0001
-     - 0.0000
+     - 0.0001
    * - qsmp_func_tt
      - 444
      - 0.0001
@@ -720,15 +731,15 @@ to catch a table moved to the wrong figure, side or load.
    * - qsmp_func_ff
      - 444
      - 0.0001
-     - 0.0000
+     - 0.0001
    * - qsmp_shift_ss
      - 440
-     - 0.0009
      - 0.0004
+     - 0.0000
    * - qsmp_shift_ff
      - 440
-     - 0.0009
-     - 0.0009
+     - 0.0004
+     - 0.0000
 
 Integration should note these limits of the models:
 
@@ -747,7 +758,7 @@ Integration should note these limits of the models:
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 19 there were none; in release 1.0 the
+if one of them drives a load. In run 22 there were none; in release 1.0 the
 480 such drivers were the outputs of the clock tree's dummy loads, which the
 tree no longer has.
 

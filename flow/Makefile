@@ -24,7 +24,7 @@ ORFS = cd $(BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/results/asap7/qsmp/base
 
-.PHONY: synth floorplan place cts route eco route_eco hold_report stage_cells hold_cells hold_estimate spare_cells final ci cells timing clocks picture routed_picture check clean orfs-%
+.PHONY: synth floorplan place cts route eco route_eco route_slew hold_report stage_cells hold_cells hold_estimate spare_cells final ci cells timing clocks picture routed_picture check clean orfs-%
 
 $(BUILD):
 	mkdir -p $@
@@ -92,6 +92,25 @@ route_eco:
 	openroad -python -exit $(ROOT)/flow/scripts/eco_route_swap.py $(RESULTS)/5_route_eco_func.odb \
 		$(ECO_WORK)/route_swaps_shift.txt $(RESULTS)/5_route_eco_shift.odb
 	cp $(RESULTS)/5_route_eco_shift.odb $(RESULTS)/5_route.odb
+
+# Max transition at SS on the routed database, after the hold swaps: a net
+# with a pin over its limit is split by a copy of its driver at the centre of
+# its far loads, and only the changed nets are routed again. It is not part
+# of route: on a copy of run 22's routed database its detailed route stopped
+# with DRT-1231 (no access point on a scan flop's SE pin, a net it did not
+# touch), so it does not finish yet.
+SLEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route_slew.tcl QSMP_ECO_WORK=$(ECO_WORK)
+
+route_slew:
+	mkdir -p $(ECO_WORK)
+	cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_slew.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_slew.odb
+	rm -f $(RESULTS)/5_route_slew.odb $(ECO_WORK)/route_slew_nets.txt
+	$(SLEW_RUN) RUN_LOG_NAME_STEM=5_route_slew_find QSMP_SLEW_STEP=find \
+		QSMP_ECO_IN=$(RESULTS)/5_route_pre_slew.odb QSMP_ECO_OUT=none
+	$(SLEW_RUN) RUN_LOG_NAME_STEM=5_route_slew QSMP_SLEW_STEP=split \
+		QSMP_ECO_IN=$(RESULTS)/5_route_pre_slew.odb QSMP_ECO_OUT=$(RESULTS)/5_route_slew.odb
+	test -f $(RESULTS)/5_route_slew.odb
+	cp $(RESULTS)/5_route_slew.odb $(RESULTS)/5_route.odb
 
 # Hold and setup of each mode at each corner, one session each, as sign-off
 # times them. Sign-off judges them, so a miss here stops nothing, but a

@@ -229,6 +229,26 @@ fixed after pin placement, ahead of global placement.
      - 0
      - 6,484.5 (50,709 cells, 396 of them spare)
      - release 1.2: SIGNOFF PASS (29 passed) under the release bars, goals judged; own scripts 9 of 9; every database equal to run 19's
+   * - `21 <21_rtl_change.rst>`_
+     - 4
+     - ``make layout`` from a clean checkout of commit e56424e (rounded integrator, east clear in a core reset), pins left to the pin placer
+     - +131.5
+     - 0
+     - +21.3 (FF)
+     - 0
+     - 0
+     - 50,895 cells, 387 of them spare
+     - stopped after the layout and views: 142 of 164 pins moved and one spare group lost; not signed off
+   * - `22 <22_layout.rst>`_
+     - 4
+     - ``make layout`` from a clean checkout of commit 1a2b8cd (the same RTL, pins fixed where release 1.2 has them); views and record committed, then ``signoff run --release`` on the build
+     - +131.3
+     - 0
+     - +21.5 (FF)
+     - 0
+     - 0
+     - 6,487.6 (50,726 cells, 396 of them spare)
+     - SIGNOFF FAIL on electrical alone (8 pins of scan_en's net up to 349.3 ps against 320 ps at SS), 28 passed, goals and record judged; own scripts 9 of 9; LEF byte-identical to release 1.2's; not signed off
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -238,12 +258,12 @@ From run 07 on, the slack figures are the sign-off run's, setup at SS in
 functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 19 from a clean checkout, against which later runs are compared.
-``crossing_skew.rpt`` is the crossing-skew report of run 19's final
-database, a hand-off item, and ``spare_cells.txt`` the spare-cell list that
-``make -C flow spare_cells`` wrote from it. ``layout.png`` is the final
-layout of run 19.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
+run 22's build, against which later runs are compared.
+``crossing_skew.rpt`` is the crossing-skew report of run 22's final
+database, and ``spare_cells.txt`` the spare-cell list that ``make -C flow
+spare_cells`` wrote from it, which equals run 19's. ``layout.png`` is the
+final layout of run 22.
 
 .. image:: placed.png
 
@@ -256,6 +276,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 19's final database, drawn by ``make -C flow
+The layout picture is run 22's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit, the spare groups marked
 and the supply mesh left out.

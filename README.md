@@ -12,70 +12,70 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 19, which release 1.2 (run 20)
-reproduced, drawn by `make -C flow layout_picture` with the standard cells
-coloured by unit, the 44 spare-cell groups in magenta, the macros white, the
-pins marked by side and the supply mesh left out.
+The picture is the final layout of run 22, drawn by `make -C flow
+layout_picture` with the standard cells coloured by unit, the 44 spare-cell
+groups in magenta, the macros white, the pins marked by side and the supply
+mesh left out.
 
-The block is **signed off and released as 1.2**: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 2209ea7 (run 20)
-ended in `SIGNOFF PASS qsmp: 29 passed` under the release bars, with the
-goals of release 1.2 (placed cells without spares, spare share, cell area,
-power) judged by sign-off, and the project's own scripts passed 9 of 9.
-Release 1.2 adds spare cells for metal-only changes and delivers timing
-models with early and late figures and sign-off's derates, with the RTL and
-testbench unchanged (section "Release 1.2" below). The table below gives
-run 20's figures; releases 1.1 and 1.0 have their own sections.
+**The state of this branch is not signed off.** The last signed-off release
+is 1.2: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit 2209ea7 (run 20) ended in `SIGNOFF PASS qsmp: 29 passed` under the
+release bars, and the project's own scripts passed 9 of 9. Releases 1.0 to
+1.2 carry two faults found since: the tracking loop can lock up for good at
+theta = -h, and the east outputs keep sending for two clk_div2 edges into a
+core reset. The RTL here mends both (commit e56424e; section "After release
+1.2"). Run 22 laid it out with every signal pin where release 1.2 has it, so
+the LEF is unchanged, and `signoff run --release` on that build failed only
+the electrical check: scan_en's port buffer leaves eight loads at up to
+349.3 ps of transition at SS against the Liberty limit of 320 ps. The
+project's own scripts passed 9 of 9, but the clock-path transition (59.7 ps
+at SS) misses release 1.2's target of 54 ps. The views and
+`runs/signoff.csv` committed here are run 22's. The table below gives run
+22's figures; each release has its own section.
 
-Release 1.1 (run 17, commit dd83243) stays signed off, and so does
-release 1.0 (run 12): `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit ad9d801 rebuilt it
-from the RTL to GDS, built and checked the hand-off views, and ended in
-`SIGNOFF PASS qsmp: 29 passed` under the release bars (lock, frozen,
-antenna, levels and faults had nothing to judge there; lock passes in the
-project folder), with rebuilt proving the committed views equal to the
-built ones, and the project's own scripts passed 8 of 8. That is run 12 in
-[runs/](runs/README.rst). The RTL is frozen at the state of commit 026c43a,
-and the outline (184.68 by 92.34 um) is a goal of the locked limits.
+Release 1.1 (run 17, commit dd83243) and release 1.0 (run 12, commit
+ad9d801) were signed off in the same way, each rebuilt from a clean checkout
+of its commit. The RTL is frozen at the state of commit e56424e, and the
+outline (184.68 by 92.34 um) is a goal of the locked limits.
 
 ## Targets and results
 
 Power and IR drop are estimates: they rest on the macros' abstract,
 typical-only models, to which sign-off adds the locked per-macro figures
-(the run 10 record gives the breakdown). Figures are run 20's, which
-equal run 19's.
+(the run 10 record gives the breakdown). Figures are run 22's, which is
+not signed off; release 1.2's are in its section.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
 | raw throughput | 8000 Mb/s | 8000 Mb/s (bench_raw_mbps) | signoff bench, workload | met |
 | extracted throughput | 4800 Mb/s | 4800 Mb/s (bench_out_mbps) | signoff bench, workload | met |
 | bench | every run passes | 12 of 12, and 12 of 12 on the final netlist | signoff bench, gatesim | met |
-| coverage | 90% lines and branches | 98.2% lines, 96.6% branches | signoff coverage | met |
+| coverage | 90% lines and branches | 98.0% lines, 96.3% branches | signoff coverage | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 17 of 20; the three survivors proven equivalent (`make formal`) | signoff mutants, tests/formal | met |
 | equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
 | fixed latency | at most 24 core cycles, identical | K = 10 clk_div2 cycles, 21 or 22 core cycles, from the bench's block lines | own check_latency | met |
 | tracking loop | at most 14 core cycles | 12 | own check_latency | met |
-| setup, 1.0 GHz, SS with OCV | no violation; release 1.2: func at least +130 ps, shift at least +700 ps | +132.0 ps (func), +708.2 ps (shift) | signoff slack | met |
-| hold, every mode and corner | no violation; the flow keeps 20 ps | func +37.0 / +30.1 / +21.1, shift +37.0 / +30.1 / +21.1 ps (SS / TT / FF), equal in the flow's report | signoff slack, flow hold_report | met |
-| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.2: at most 51,000 besides the spares | 50,313 plus 396 spare cells and 16 macros (release 1.1: 50,321) | signoff placement, goals | met |
-| spare cells | release 1.2: at most 1.2% of placed cells, every placed cell within 20 um of a group | 396 in 44 groups (0.78%), largest distance 17.98 um | signoff goals, `make -C flow spare_cells` | met |
-| cell area | release 1.2: below release 1.0's 6,836.65 um2 | 6,484.5 um2, 46.2 um2 of it spare | signoff placement, goals | met |
+| setup, 1.0 GHz, SS with OCV | no violation; release 1.2: func at least +130 ps, shift at least +700 ps | +131.3 ps (func), +717.3 ps (shift) | signoff slack | met |
+| hold, every mode and corner | no violation; the flow keeps 20 ps | func +44.9 / +33.9 / +21.9, shift +44.9 / +33.9 / +21.5 ps (SS / TT / FF) in the flow's report | signoff slack, flow hold_report | met |
+| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.2: at most 51,000 besides the spares | 50,330 plus 396 spare cells and 16 macros (release 1.2: 50,313) | signoff placement, goals | met |
+| spare cells | release 1.2: at most 1.2% of placed cells, every placed cell within 20 um of a group | 396 in 44 groups (0.78%), the same list as release 1.2's | signoff goals, `make -C flow spare_cells` | met |
+| cell area | release 1.2: below release 1.0's 6,836.65 um2 | 6,487.6 um2, 46.2 um2 of it spare | signoff placement, goals | met |
 | outline | 184.68 x 92.34 um (17,053 um2), locked goal | 17,053.4 um2 | signoff goals | met |
-| starting utilization | 53% | 53.0% from synthesis, 56.7% final | own check_floorplan, signoff | met |
+| starting utilization | 53% | 53.0% from synthesis, 54.4% placed | own check_floorplan | met |
 | SLVT share | at most 25% | 0.00% (no SLVT cell) | own check_slvt | met |
-| insertion delay | 350 ps clk_core, 420 ps divided | 247.9 / 265.0 / 268.7 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
-| skew in each domain | 80 ps | 42.5 / 20.6 / 42.8 / 40.4 ps (with clk_ring, SS) | own check_clock_tree | met |
-| crossing skew | 80 ps (trim target 40 ps) | 18.1 ps worst | own check_crossing_skew | met |
-| clock-path transition | 60 ps at every corner and mode (SDC); release 1.2: at most 54 ps at SS | 52.6 ps worst (SS), 44.4 (TT), 42.5 (FF), every tree pin in both modes | own check_clock_slew | met |
-| port register skew | signoff's bars | 42.0 ps worst (shift, SS, bar 500 ps) | signoff clocks | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 250.1 / 262.7 / 262.6 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 48.0 / 24.4 / 37.2 / 13.4 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 26.6 ps worst | own check_crossing_skew | met |
+| clock-path transition | 60 ps at every corner and mode (SDC); release 1.2: at most 54 ps at SS | 59.7 ps worst (SS), 54.8 (TT), 53.7 (FF), every tree pin in both modes | own check_clock_slew | SDC limit met; release 1.2 target not met |
+| port register skew | signoff's bars | 20.3 ps worst (shift, SS, bar 500 ps) | signoff clocks | met |
 | scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
 | static IR drop | 2.5% per rail | 1.74% VDD, 1.88% VSS | signoff ir | met (estimate) |
-| routing | M1 to M7, no violation | 0 violations, 234,343 um | signoff routing | met |
-| transition, capacitance, fanout | Liberty and SDC limits | no pin over its limit in either mode at any corner | signoff electrical | met |
+| routing | M1 to M7, no violation | 0 violations, 233,547 um | signoff routing | met |
+| transition, capacitance, fanout | Liberty and SDC limits | eight input pins on scan_en's net over the 320 ps transition limit at SS (up to 349.3 ps), six at TT, five at FF, in both modes | signoff electrical | not met |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
-| hand-off views | read back; release 1.2: early and late models with sign-off's derates, within 5 ps of flat timing and never optimistic by more than 1 ps | worst difference 0.001 ps, none optimistic, in every library and in the chip's reading of each pair; LEF, Liberty, netlist and SPEF read back | make views | met |
-| power | estimate; release 1.2: below release 1.0's 71.894 mW | 70.9 mW at TT, 62.3 mW of it in the macros and 8.53 mW in the standard cells (release 1.1: 71.0, 8.67) | signoff power, goals | met (estimate) |
+| hand-off views | read back; release 1.2: early and late models with sign-off's derates, within 5 ps of flat timing and never optimistic by more than 1 ps | worst difference 0.00 ps to two decimals, none optimistic, in every library and in the chip's reading of each pair; LEF byte-identical to release 1.2's; LEF, Liberty, netlist and SPEF read back | make views | met |
+| power | estimate; release 1.2: below release 1.0's 71.894 mW | 70.7 mW at TT, 62.3 mW of it in the macros and 8.39 mW in the standard cells (release 1.2: 70.9, 8.53) | signoff power, goals | met (estimate) |
 
 ## Release 1.0
 
@@ -118,6 +118,9 @@ its own views, report and figures in the same places):
 
 What stays open or estimated in release 1.0:
 
+- The tracking loop can lock up at theta = -h, and the east outputs run on
+  for two clk_div2 edges into a core reset; the RTL after release 1.2 mends
+  both (section "After release 1.2").
 - Power (71.9 mW at TT) and static IR drop (1.74% VDD, 1.88% VSS) are
   estimates on the macros' abstract, typical-only models, with their power
   counted about twice, and the drop fed over every M9 pin shape.
@@ -210,6 +213,9 @@ stand in commit dd83243, with run 17's record and report.
 
 What stays open or estimated in release 1.1:
 
+- The tracking loop can lock up at theta = -h, and the east outputs run on
+  for two clk_div2 edges into a core reset; the RTL after release 1.2 mends
+  both (section "After release 1.2").
 - Power and IR drop remain estimates on the macros' abstract, typical-only
   models, and timing through the macros uses their typical view at every
   corner, derated by 10%.
@@ -298,6 +304,9 @@ of five, run 20's record, and the spare-cell list.
 
 What stays open or estimated in release 1.2:
 
+- The tracking loop can lock up at theta = -h, and the east outputs run on
+  for two clk_div2 edges into a core reset; the RTL after release 1.2 mends
+  both (section "After release 1.2").
 - Power and IR drop remain estimates on the macros' abstract, typical-only
   models, and timing through the macros uses their typical view at every
   corner, derated by 10%.
@@ -314,6 +323,83 @@ What stays open or estimated in release 1.2:
   uses in copies of a placed database.
 - Nearly every scan input still carries one hold cell (3,973 of 4,358).
 - Capture with scan_en low was neither simulated nor run through ATPG.
+
+## After release 1.2
+
+The mended RTL is laid out but not signed off. Run 22 built the layout with
+`make layout NUM_CORES=8` from a clean clone of commit 1a2b8cd; the views
+and `runs/signoff.csv` of that build are committed, and `signoff run
+--release` on it, with those files in place (commit e619242, whose RTL,
+constraints and flow equal 1a2b8cd's), ended in `SIGNOFF FAIL qsmp (not signed off): 28 passed; failed:
+electrical`, with the goals judged and record passing against the committed
+figures.
+`scripts/own_signoff.sh` passed 9 of 9. No clean-checkout `make signoff` of
+these commits was run ([runs/21_rtl_change.rst](runs/21_rtl_change.rst),
+[runs/22_layout.rst](runs/22_layout.rst)).
+
+What changed against release 1.2, and why:
+
+- The tracking loop could lock up for good at theta = -h. The integrator's
+  increment Ki e / 256 was rounded towards minus infinity, so the
+  integrator drifted down while e took both signs and walked theta back to
+  -h, where no slip can happen and a sample leaves every word. The increment
+  is now rounded to nearest (specification, "Loop filter"), with no gate
+  added for it.
+- The east outputs kept sending for two clk_div2 edges into a core reset,
+  because the divider restarts before the clk_div2 reset takes hold.
+  east_valid, east_data and east_block are now cleared at every clk_div2
+  edge at which the core domain is in reset (interface document, "Core
+  reset").
+- The bench's loop_step and core_reset runs carry new parts that fail on
+  release 1.2's RTL and pass on this one: a pulse train that starts 1.9
+  samples behind theta at Kp 11 and Ki 1, and six core resets against the
+  first east word of a block. The reference model, every case and the unit
+  benches follow the new rules. Bench 12 of 12, coverage 98.0% of lines and
+  96.3% of branches, mutants 30 of 30 and 17 of 20 control, with the same
+  three survivors, still proven equivalent.
+- Every signal pin is placed where release 1.2 has it
+  (`flow/scripts/pin_positions.tcl`, written by `scripts/pin_positions.py`
+  from release 1.2's LEF), and the LEF that `make views` writes is
+  byte-identical to release 1.2's. Run 21, the same RTL with the pins left to
+  the pin placer, moved 142 of the 164 pins and lost one spare group, so it
+  was stopped after its layout.
+- The timing-model headers name TT at 25 C and FF at 0 C, as the kit's
+  libraries and the models' bodies do. They are read from each model's own
+  nominal conditions now.
+- The interface document states six ring and reset rules that a reader had
+  to guess before: ring reset against transfers in flight, the first packet
+  after a ring reset, the acknowledge edge, the edge at which ID and
+  RING_STATUS are read, cut packets, and the east outputs in a core reset.
+
+| figure | release 1.2 (run 20) | run 22 |
+|---|---|---|
+| placed cells besides spares / spares | 50,313 / 396 | 50,330 / 396 |
+| hold cells / clock tree cells | 4,358 / 637 | 4,319 / 626 |
+| cell area | 6,484.5 um2 | 6,487.6 um2 |
+| power at TT, estimate | 70.873 mW | 70.737 mW |
+| setup func / shift, SS | +132.0 / +708.2 ps | +131.3 / +717.3 ps |
+| hold SS / TT / FF (worst of both modes) | +37.0 / +30.1 / +21.1 ps | +44.9 / +33.9 / +21.5 ps |
+| clock-path transition, SS / TT / FF | 52.6 / 44.4 / 42.5 ps | 59.7 / 54.8 / 53.7 ps |
+| skew clk_core / clk_div2 / clk_div4 / clk_ring, SS | 42.5 / 20.6 / 42.8 / 40.4 ps | 48.0 / 24.4 / 37.2 / 13.4 ps |
+| crossing skew, worst | 18.1 ps | 26.6 ps |
+| worst data-pin transition, SS | within the limit | 349.3 ps against 320 ps (scan_en's net) |
+
+What is open before a release:
+
+- Max transition on scan_en's net. Its port buffer (BUFx12 RVT) drives 32
+  buffers across the die, and eight of them see up to 349.3 ps at SS, 334.7
+  at TT and 333.1 at FF, against 320 ps. A swap of the driver to LVT, tried
+  on a copy of the routed database, gave 337.8 ps. A stage that splits the
+  net with a second driver at its far loads (`make -C flow route_slew`,
+  `flow/scripts/eco_route_slew.tcl`, in the tree at this commit but outside
+  `make layout` and CI) stopped in its detailed route with DRT-1231 on a
+  scan flop's SE pin. The net needs that stage finished, or a
+  max-transition margin at placement, and a new sign-off.
+- The clock-path transition reads 59.7 ps at SS (clkbuf_leaf_144 of
+  clk_core), within the SDC's 60 ps but over release 1.2's 54 ps target. Its
+  cause was not examined.
+- Nothing of this branch has been rebuilt from a clean checkout of the
+  commit that carries its views.
 
 ## Closed and open
 
