@@ -97,8 +97,8 @@ route_eco:
 # with a pin over its limit is split by a copy of its driver at the centre of
 # its far loads, and only the changed nets are routed again. It is not part
 # of route: on a copy of run 22's routed database its detailed route stopped
-# with DRT-1231 (no access point on a scan flop's SE pin, a net it did not
-# touch), so it does not finish yet.
+# twice with DRT-1231 (no access point on a scan flop's SE pin, a net it did
+# not touch), so it does not finish yet.
 SLEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route_slew.tcl QSMP_ECO_WORK=$(ECO_WORK)
 
 route_slew:

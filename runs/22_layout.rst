@@ -76,10 +76,12 @@ and neither is part of the flow:
 
      [ERROR DRT-1231] Pin lanes\[2\].u_lane/tree\[4\].adders.source\[159\]$_DFF_P_/SE does not have access point
 
-  The pin is on a net the stage did not touch. The stage is kept in the
-  tree outside the ``route`` target. Whether the new buffer's position
-  blocks that pin, and whether destroying the wires of the nets around it
-  lets the route finish, was not tried.
+  The pin is on a net the stage did not touch. A second attempt also
+  destroyed the wires of every signal net of the cells within 2 um of the
+  new buffer; it stopped on the same pin at 70% of the first pass, with
+  334 violations. Why that pin loses its access points was not found. The
+  stage, as run the second time, is kept in the tree outside the ``route``
+  target.
 
 Clock-path transition
 ---------------------

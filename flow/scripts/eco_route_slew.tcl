@@ -166,6 +166,38 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+
+# A new buffer can take the access points of its neighbours' pins, and the
+# router then stops with DRT-1231 on a net that was not touched. The signal
+# nets of every cell within 2 um of a new buffer are routed afresh too.
+set margin [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        utl::info FLW 981 "slew: net [$net getName] beside [$inst getName] routed afresh"
+      }
+    }
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_route -end_incremental
 

@@ -392,8 +392,8 @@ What is open before a release:
   on a copy of the routed database, gave 337.8 ps. A stage that splits the
   net with a second driver at its far loads (`make -C flow route_slew`,
   `flow/scripts/eco_route_slew.tcl`, in the tree at this commit but outside
-  `make layout` and CI) stopped in its detailed route with DRT-1231 on a
-  scan flop's SE pin. The net needs that stage finished, or a
+  `make layout` and CI) stopped twice in its detailed route with DRT-1231
+  on a scan flop's SE pin. The net needs that stage finished, or a
   max-transition margin at placement, and a new sign-off.
 - The clock-path transition reads 59.7 ps at SS (clkbuf_leaf_144 of
   clk_core), within the SDC's 60 ps but over release 1.2's 54 ps target. Its
