@@ -417,16 +417,28 @@ Liberty under `views/`), the integration notes
 (run 17) and 1.2 (run 20), with the accounting and classification of the
 hold cells, the flow changes and their runs (13 to 20), the transition at
 FF on scan_en's tree, the cause of release 1.1's shift-mode setup loss, and
-the formal proofs of the three surviving mutants. There is no pending row
-and no open item of release 1.2. The crossing-skew script
-(`scripts/check_crossing_skew.py`) is a hand-off item, and its report from
-run 19 is [runs/crossing_skew.rpt](runs/crossing_skew.rpt); the spare-cell
-list is [runs/spare_cells.txt](runs/spare_cells.txt).
+the formal proofs of the three surviving mutants, the mended tracking loop
+and east reset in the RTL with bench cases that fail on release 1.2's RTL,
+the pins fixed at release 1.2's positions, the corrected model headers, and
+the interface document's ring and reset rules. There is no pending row.
+The crossing-skew script (`scripts/check_crossing_skew.py`) is a hand-off
+item, and its report from run 22 is
+[runs/crossing_skew.rpt](runs/crossing_skew.rpt); the spare-cell list is
+[runs/spare_cells.txt](runs/spare_cells.txt).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
+- The state of this branch is not signed off: max transition on scan_en's
+  net fails sign-off's electrical check, and the clock-path transition
+  misses release 1.2's 54 ps target (section "After release 1.2"). Until
+  they are repaired and signed off, release 1.2, which carries the two RTL
+  faults, is the last signed-off block.
+- The core_reset run now uses proportional gain only, so an integrator
+  that a core reset fails to clear is caught only by both_resets. The bench
+  still exempts loop_step from the two-phase rule by name, although its
+  second part shows both phases.
 - Three control mutants survive the bench (a histogram bank's read enable
   forced on, twice, and the clk_div2 port's acknowledge clear). Each is now
   proven equivalent by a formal miter of its enclosing unit
@@ -445,14 +457,12 @@ Open and weak points:
   of the timer itself.
 - No metal-only change has been routed with the spare cells; the spare
   check was shown working on planted uses in copies of a placed database.
-- Nearly every scan input still carries one hold cell (3,973 of 4,358 in run
-  19): clock-to-Q into the next flop's SI leaves a few ps short of the
-  flow's 20 ps margin at FF.
-- The worst hold at FF is 21.1 ps, 1.1 ps above the flow's margin, and
-  functional setup at SS is 2.0 ps above release 1.2's +130 ps target
-  (run 19).
-- The worst clock-path transition at TT and FF and the clk_ring skew rose
-  in release 1.2 (see its section), within their limits.
+- Nearly every scan input still carries one hold cell (4,319 hold cells in
+  run 22; 3,973 of 4,358 were on scan inputs in run 19): clock-to-Q into the
+  next flop's SI leaves a few ps short of the flow's 20 ps margin at FF.
+- The worst hold at FF is 21.5 ps, 1.5 ps above the flow's margin, and
+  functional setup at SS is 1.3 ps above release 1.2's +130 ps target
+  (run 22).
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
@@ -491,8 +501,12 @@ of each mode at SS, TT and FF), `make -C flow stage_cells` (cells added at
 each stage), `make -C flow hold_cells` (hold cells by the endpoints they
 serve), `make -C flow hold_estimate` (global-route against extracted hold
 slack of the repaired endpoints), `make -C flow spare_cells` (the spare-cell
-list and its checks, on the final database), `make formal` and `make -C
-flow macro_drop`.
+list and its checks, on the final database), `make formal`, `make -C
+flow macro_drop` and `make -C flow route_slew` (the unfinished
+max-transition stage, outside `make layout`). `flow/scripts/pin_positions.tcl`
+is generated: `python3 scripts/pin_positions.py LEF
+flow/scripts/pin_positions.tcl --source TEXT` writes it from a LEF, here
+release 1.2's `views/qsmp.lef` of commit 2209ea7.
 
 | folder | contents |
 |---|---|
