@@ -1,11 +1,19 @@
-# Max transition repair on the detail-routed database at SS, after the hold
+# Transition repair on the detail-routed database at SS, ahead of the hold
 # swaps. The placement repair sizes nets on estimated wires, and a long
-# routed net can end over the Liberty limit (run 22: scan_en's port buffer,
-# BUFx12 RVT, drives 32 buffers across the die and left eight of them at up
-# to 349 ps against 320). A swap of that driver to LVT gave 338 ps, since the
-# wire's resistance carries most of it, so each such net is split instead:
-# the loads farther from the driver than the median move to a copy of the
-# driver at their centre, and only the two nets are routed again.
+# routed net can end over its limit:
+# - A data net with a pin over its Liberty limit (run 22: scan_en's port
+#   buffer, BUFx12 RVT, drives 32 buffers across the die and left eight of
+#   them at up to 349 ps against 320) is split: the loads farther from the
+#   driver than the median move to a copy of the driver at their centre. A
+#   swap of that driver to LVT gave 338 ps, since the wire's resistance
+#   carries most of it.
+# - A clock tree net with an input pin over QSMP_CLOCK_SLEW_TARGET (run 22:
+#   three nets of the clk_core tree, each a BUFx12 driving up to 12 leaf
+#   buffers, up to 59.7 ps) gets the smallest larger buffer of
+#   QSMP_CLOCK_UPSIZE that brings it under the target. Splitting it would add
+#   a tree level to half its leaves.
+# Only the changed nets are routed again, and the hold swaps that follow see
+# the new clock arrivals.
 set corner SS
 
 # LIBRARIES
@@ -53,6 +61,18 @@ proc slew_violators {} {
 # therefore found in one session and split in another, which reads the
 # routed database afresh and writes it without extracting.
 set list $::env(QSMP_ECO_WORK)/route_slew_nets.txt
+set resize_list $::env(QSMP_ECO_WORK)/route_slew_clock.txt
+set target $::env(QSMP_CLOCK_SLEW_TARGET)
+
+# The worst slew at the input pins of a net, in ps.
+proc load_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 if {$::env(QSMP_SLEW_STEP) == "find"} {
   extract find
   set over [slew_violators]
@@ -71,26 +91,103 @@ if {$::env(QSMP_SLEW_STEP) == "find"} {
     puts $handle $name
   }
   close $handle
+
+  # Clock tree nets driven by a buffer, worst first. Each candidate size is
+  # timed on the extracted wire, and a chosen size stays in for the nets
+  # that follow, since it loads the net above it.
+  set sizes $::env(QSMP_CLOCK_UPSIZE)
+  set candidates {}
+  foreach net [get_nets -hierarchical *] {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1 || ![sta::is_clock [lindex $drivers 0]]} {
+      continue
+    }
+    set slew [load_slew $net]
+    if {$slew > $target} {
+      lappend candidates [list $slew [get_full_name $net] [get_full_name [get_cells -of_objects $drivers]]]
+    }
+  }
+  set handle [open $resize_list w]
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry slew name inst
+    set master [get_property [get_cells $inst] ref_name]
+    set position [lsearch -exact $sizes $master]
+    if {$position < 0} {
+      utl::warn FLW 982 "slew: clock net $name at $slew ps is driven by $inst ($master), not one of $sizes"
+      continue
+    }
+    set chosen ""
+    foreach size [lrange $sizes [expr {$position + 1}] end] {
+      replace_cell [get_cells $inst] [get_lib_cells */$size]
+      set after [load_slew [get_nets $name]]
+      set chosen $size
+      if {$after <= $target} {
+        break
+      }
+    }
+    if {$chosen == ""} {
+      utl::warn FLW 983 "slew: clock net $name at $slew ps, no larger buffer than $master"
+      continue
+    }
+    if {$after > $target} {
+      utl::warn FLW 984 [format "slew: clock net %s at %.1f ps, still %.1f ps with %s" $name $slew $after $chosen]
+    }
+    utl::info FLW 985 [format "slew: clock net %s at %.1f ps, %s from %s to %s: %.1f ps" \
+      $name $slew $inst $master $chosen $after]
+    puts $handle "$inst $chosen"
+  }
+  close $handle
+  utl::info FLW 986 "slew $corner: [llength $candidates] clock nets over $target ps"
   exit
 }
 
 set block [ord::get_db_block]
-set handle [open $list]
-set nets [split [string trim [read $handle]] "\n"]
-close $handle
-if {[llength $nets] == 0} {
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $lines
+}
+set nets [read_lines $list]
+set resizes [read_lines $resize_list]
+if {[llength $nets] == 0 && [llength $resizes] == 0} {
   utl::info FLW 967 "slew $corner: nothing to repair, database unchanged"
   write_db $::env(QSMP_ECO_OUT)
   exit
 }
 
-# SPLIT
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Each net whose pins are new or moved is routed afresh.
+proc route_afresh {net} {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# CLOCK DRIVERS
+set moved {}
+foreach line $resizes {
+  lassign $line name size
+  replace_cell [get_cells $name] [get_lib_cells */$size]
+  set inst [$block findInst $name]
+  utl::info FLW 987 "slew: $name from [dict get $masters $name] to $size"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+      route_afresh $net
+    }
+  }
+  lappend moved $name
+}
+
+# SPLIT
 set count 0
 foreach name $nets {
   set net [$block findNet $name]
@@ -143,20 +240,18 @@ foreach name $nets {
     utl::error FLW 980 "slew: the buffer inserted on $name is not found"
   }
   foreach changed [list $net [[$inst findITerm Y] getNet]] {
-    set wire [$changed getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    route_afresh $changed
   }
   incr count
 }
 
 # PLACEMENT
-# Only the new buffers may move; every other cell is locked while the
-# detailed placer legalizes them.
+# Only the new and the resized buffers may move; every other cell is locked
+# while the detailed placer legalizes them.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+  if {[dict exists $masters [$inst getName]] && [$inst getName] ni $moved
+      && [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -167,44 +262,37 @@ foreach inst $locked {
 }
 check_placement
 
-# A new buffer can take the access points of its neighbours' pins, and the
-# router then stops with DRT-1231 on a net that was not touched. The signal
-# nets of every cell within 2 um of a new buffer are routed afresh too.
-set margin [ord::microns_to_dbu 2.0]
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-      continue
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that was not touched (run 22: a scan flop's SE pin, far from the new
+# buffer). The make target then names such pins in QSMP_SLEW_AFRESH and runs
+# this step again, and their nets are routed afresh as well.
+if {[file exists $::env(QSMP_SLEW_AFRESH)]} {
+  foreach name [read_lines $::env(QSMP_SLEW_AFRESH)] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst == "NULL"} {
+      utl::error FLW 988 "slew: no instance for pin $name"
     }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-        utl::info FLW 981 "slew: net [$net getName] beside [$inst getName] routed afresh"
-      }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      utl::error FLW 989 "slew: no net at pin $name"
     }
+    route_afresh [$iterm getNet]
+    utl::info FLW 990 "slew: net [[$iterm getNet] getName] of $name routed afresh"
   }
 }
-filler_placement $::env(FILL_CELLS)
+
 global_route -end_incremental
 
+
 # ROUTE
+# The fillers go in after the detailed route, as in the flow's own route
+# stage.
 detailed_route -droute_end_iter 64 -verbose 1
 set drc [detailed_route_num_drvs]
-utl::info FLW 969 "slew: $count nets split, $drc routing violations"
+utl::info FLW 969 "slew: $count nets split, [llength $moved] clock buffers resized, $drc routing violations"
+filler_placement $::env(FILL_CELLS)
+check_placement
 
 # RESULT
 if {$drc} {
