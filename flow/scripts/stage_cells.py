@@ -5,7 +5,7 @@ from collections import Counter
 import odb
 
 STAGES = ["1_synth", "2_1_floorplan", "3_3_place_gp", "3_4_place_resized", "4_1_cts",
-          "5_1_grt_pre_eco", "5_1_grt_eco_func", "5_1_grt_eco_shift", "5_2_route", "6_final"]
+          "5_1_grt_pre_eco", "5_1_grt_eco_func", "5_1_grt_eco_shift", "5_2_route", "5_route_slew", "6_final"]
 CLASSES = [
     ("hold repair", r"hold\d+"),
     ("clock tree", r"(clkbuf|clkload|clk_core_root_buffer|clk_core_trunk_buffer|crossing_delay|clk_east_delay).*"),
@@ -13,6 +13,7 @@ CLASSES = [
     ("scan port buffers", r"scan_out_.*_buffer"),
     ("lockup latches", r"scan_lockup.*"),
     ("placement repair", r"(place|wire|rebuffer|split|clone|gain|load_slew)\d*.*"),
+    ("transition repair", r"eco_slew_\d+"),
 ]
 ORDER = ["synthesized", "scan flops"] + [name for name, _ in CLASSES] + ["tie cells", "spare cells", "other", "placed",
                                                                        "taps and end caps", "fill"]
