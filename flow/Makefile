@@ -48,8 +48,8 @@ cts:
 
 # The global route stage's own repair would take hold with both corners
 # loaded, so its hold margin is set out of reach and hold is left to the
-# eco that follows. After the detailed route, route_slew mends transitions
-# and route_eco then swaps cells for hold on the result.
+# eco that follows. After the detailed route, route_slew mends max
+# transition and route_eco then swaps cells for hold on the result.
 route:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' HOLD_SLACK_MARGIN=-1000 grt
 	$(MAKE) --no-print-directory eco
@@ -95,13 +95,12 @@ route_eco:
 		$(ECO_WORK)/route_swaps_shift.txt $(RESULTS)/5_route_eco_shift.odb
 	cp $(RESULTS)/5_route_eco_shift.odb $(RESULTS)/5_route.odb
 
-# Transition at SS on the fresh detailed route, ahead of the hold swaps: a
-# data net with a pin over its Liberty limit is split by a copy of its
-# driver at the centre of its far loads, a clock tree net over
-# QSMP_CLOCK_SLEW_TARGET gets a larger driver, and only the changed nets are
-# routed again (eco_route_slew.tcl). Where the router stops with DRT-1231 on
-# a pin that has lost its access point, the step is run again with that
-# pin's net routed afresh too, at most four times.
+# Max transition at SS on the fresh detailed route, ahead of the hold swaps:
+# a net with a pin over its Liberty limit is split by a copy of its driver at
+# the centre of its far loads, and only the changed nets are routed again
+# (eco_route_slew.tcl). Where the router stops with DRT-1231 on a pin that
+# has lost its access point, the step is run again with that pin's net
+# routed afresh too, at most four times.
 SLEW_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route_slew.tcl QSMP_ECO_WORK=$(ECO_WORK) \
 	QSMP_SLEW_AFRESH=$(ECO_WORK)/route_slew_afresh.txt
 SLEW_LOG = $(BUILD)/logs/asap7/qsmp/base/5_route_slew
@@ -109,8 +108,8 @@ SLEW_LOG = $(BUILD)/logs/asap7/qsmp/base/5_route_slew
 route_slew:
 	mkdir -p $(ECO_WORK)
 	cmp -s $(RESULTS)/5_route.odb $(RESULTS)/5_route_slew.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_slew.odb
-	rm -f $(RESULTS)/5_route_slew.odb $(ECO_WORK)/route_slew_nets.txt $(ECO_WORK)/route_slew_clock.txt \
-		$(ECO_WORK)/route_slew_afresh.txt $(SLEW_LOG)_*.log
+	rm -f $(RESULTS)/5_route_slew.odb $(ECO_WORK)/route_slew_nets.txt $(ECO_WORK)/route_slew_afresh.txt \
+		$(SLEW_LOG)_*.log
 	$(SLEW_RUN) RUN_LOG_NAME_STEM=5_route_slew_find QSMP_SLEW_STEP=find \
 		QSMP_ECO_IN=$(RESULTS)/5_route_pre_slew.odb QSMP_ECO_OUT=none
 	touch $(ECO_WORK)/route_slew_afresh.txt

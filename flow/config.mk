@@ -128,12 +128,5 @@ export QSMP_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(QSMP_SCRIPTS)/repair_constraints.tcl
 
-# Transition repair on the detailed route (eco_route_slew.tcl). A clock tree
-# net whose input pins read over the target at SS gets the smallest larger
-# buffer of the list that brings it under; the target keeps 1 ps below the
-# 54 ps asked of the clock-path transition at SS.
-export QSMP_CLOCK_SLEW_TARGET = 53
-export QSMP_CLOCK_UPSIZE = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(QSMP_SCRIPTS)/final_pre.tcl

@@ -1,19 +1,11 @@
-# Transition repair on the detail-routed database at SS, ahead of the hold
-# swaps. The placement repair sizes nets on estimated wires, and a long
-# routed net can end over its limit:
-# - A data net with a pin over its Liberty limit (run 22: scan_en's port
-#   buffer, BUFx12 RVT, drives 32 buffers across the die and left eight of
-#   them at up to 349 ps against 320) is split: the loads farther from the
-#   driver than the median move to a copy of the driver at their centre. A
-#   swap of that driver to LVT gave 338 ps, since the wire's resistance
-#   carries most of it.
-# - A clock tree net with an input pin over QSMP_CLOCK_SLEW_TARGET (run 22:
-#   three nets of the clk_core tree, each a BUFx12 driving up to 12 leaf
-#   buffers, up to 59.7 ps) gets the smallest larger buffer of
-#   QSMP_CLOCK_UPSIZE that brings it under the target. Splitting it would add
-#   a tree level to half its leaves.
-# Only the changed nets are routed again, and the hold swaps that follow see
-# the new clock arrivals.
+# Max transition repair on the detail-routed database at SS, ahead of the
+# hold swaps. The placement repair sizes nets on estimated wires, and a long
+# routed net can end over the Liberty limit (run 22: scan_en's port buffer,
+# BUFx12 RVT, drives 32 buffers across the die and left eight of them at up
+# to 349 ps against 320). A swap of that driver to LVT gave 338 ps, since the
+# wire's resistance carries most of it, so each such net is split instead:
+# the loads farther from the driver than the median move to a copy of the
+# driver at their centre, and only the changed nets are routed again.
 set corner SS
 
 # LIBRARIES
@@ -61,18 +53,6 @@ proc slew_violators {} {
 # therefore found in one session and split in another, which reads the
 # routed database afresh and writes it without extracting.
 set list $::env(QSMP_ECO_WORK)/route_slew_nets.txt
-set resize_list $::env(QSMP_ECO_WORK)/route_slew_clock.txt
-set target $::env(QSMP_CLOCK_SLEW_TARGET)
-
-# The worst slew at the input pins of a net, in ps.
-proc load_slew {net} {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
 if {$::env(QSMP_SLEW_STEP) == "find"} {
   extract find
   set over [slew_violators]
@@ -91,53 +71,6 @@ if {$::env(QSMP_SLEW_STEP) == "find"} {
     puts $handle $name
   }
   close $handle
-
-  # Clock tree nets driven by a buffer, worst first. Each candidate size is
-  # timed on the extracted wire, and a chosen size stays in for the nets
-  # that follow, since it loads the net above it.
-  set sizes $::env(QSMP_CLOCK_UPSIZE)
-  set candidates {}
-  foreach net [get_nets -hierarchical *] {
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] != 1 || ![sta::is_clock [lindex $drivers 0]]} {
-      continue
-    }
-    set slew [load_slew $net]
-    if {$slew > $target} {
-      lappend candidates [list $slew [get_full_name $net] [get_full_name [get_cells -of_objects $drivers]]]
-    }
-  }
-  set handle [open $resize_list w]
-  foreach entry [lsort -real -decreasing -index 0 $candidates] {
-    lassign $entry slew name inst
-    set master [get_property [get_cells $inst] ref_name]
-    set position [lsearch -exact $sizes $master]
-    if {$position < 0} {
-      utl::warn FLW 982 "slew: clock net $name at $slew ps is driven by $inst ($master), not one of $sizes"
-      continue
-    }
-    set chosen ""
-    foreach size [lrange $sizes [expr {$position + 1}] end] {
-      replace_cell [get_cells $inst] [get_lib_cells */$size]
-      set after [load_slew [get_nets $name]]
-      set chosen $size
-      if {$after <= $target} {
-        break
-      }
-    }
-    if {$chosen == ""} {
-      utl::warn FLW 983 "slew: clock net $name at $slew ps, no larger buffer than $master"
-      continue
-    }
-    if {$after > $target} {
-      utl::warn FLW 984 [format "slew: clock net %s at %.1f ps, still %.1f ps with %s" $name $slew $after $chosen]
-    }
-    utl::info FLW 985 [format "slew: clock net %s at %.1f ps, %s from %s to %s: %.1f ps" \
-      $name $slew $inst $master $chosen $after]
-    puts $handle "$inst $chosen"
-  }
-  close $handle
-  utl::info FLW 986 "slew $corner: [llength $candidates] clock nets over $target ps"
   exit
 }
 
@@ -149,8 +82,7 @@ proc read_lines {path} {
   return $lines
 }
 set nets [read_lines $list]
-set resizes [read_lines $resize_list]
-if {[llength $nets] == 0 && [llength $resizes] == 0} {
+if {[llength $nets] == 0} {
   utl::info FLW 967 "slew $corner: nothing to repair, database unchanged"
   write_db $::env(QSMP_ECO_OUT)
   exit
@@ -169,22 +101,6 @@ proc route_afresh {net} {
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-
-# CLOCK DRIVERS
-set moved {}
-foreach line $resizes {
-  lassign $line name size
-  replace_cell [get_cells $name] [get_lib_cells */$size]
-  set inst [$block findInst $name]
-  utl::info FLW 987 "slew: $name from [dict get $masters $name] to $size"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
-      route_afresh $net
-    }
-  }
-  lappend moved $name
 }
 
 # SPLIT
@@ -246,12 +162,11 @@ foreach name $nets {
 }
 
 # PLACEMENT
-# Only the new and the resized buffers may move; every other cell is locked
-# while the detailed placer legalizes them.
+# Only the new buffers may move; every other cell is locked while the
+# detailed placer legalizes them.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [$inst getName] ni $moved
-      && [$inst getPlacementStatus] == "PLACED"} {
+  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -290,7 +205,7 @@ global_route -end_incremental
 # stage.
 detailed_route -droute_end_iter 64 -verbose 1
 set drc [detailed_route_num_drvs]
-utl::info FLW 969 "slew: $count nets split, [llength $moved] clock buffers resized, $drc routing violations"
+utl::info FLW 969 "slew: $count nets split, $drc routing violations"
 filler_placement $::env(FILL_CELLS)
 check_placement
 
