@@ -14,7 +14,10 @@ the layout with ``make -C flow hold_report``. From run 13 on, that eco is the
 only hold repair before the detailed route; from run 16 on, ``route`` ends
 with ``make -C flow route_eco``, which swaps cells of any path still under
 21 ps of hold at FF to RVT. From run 19 on, the spare groups are placed and
-fixed after pin placement, ahead of global placement.
+fixed after pin placement, ahead of global placement. From run 24 on, ``route`` runs
+``make -C flow route_slew`` between the detailed route and ``route_eco``:
+it splits each data net whose routed transition at SS is over its Liberty
+limit, and routes the changed nets again.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +252,26 @@ fixed after pin placement, ahead of global placement.
      - 0
      - 6,487.6 (50,726 cells, 396 of them spare)
      - SIGNOFF FAIL on electrical alone (8 pins of scan_en's net up to 349.3 ps against 320 ps at SS), 28 passed, goals and record judged; own scripts 9 of 9; LEF byte-identical to release 1.2's; not signed off
+   * - `23 <23_route_slew.rst>`_
+     - 4
+     - run 22's fresh detailed route through ``route_slew`` of commit 18d355f (scan_en's net split, two clk_core tree buffers enlarged), ``route_eco`` and the final stage
+     - +131.0
+     - 0
+     - +21.2 (FF)
+     - 0
+     - 0
+     - 6,488.1 (50,727 cells, 396 of them spare)
+     - SIGNOFF PASS (29 passed, worst data-pin transition 317.9 ps at SS); own scripts 8 of 9: clock-path transition 61.4 ps at SS over the SDC's 60 ps on the rerouted clock nets; not a release
+   * - `24 <23_route_slew.rst>`_
+     - 4
+     - ``make layout`` from a clean checkout of commit bf8e5fe (``route_slew`` inside ``route``, data nets only); views and record committed, then ``signoff run --release`` on the build
+     - +131.4
+     - 0
+     - +21.3 (FF)
+     - 0
+     - 0
+     - 6,487.8 (50,727 cells, 396 of them spare)
+     - SIGNOFF PASS under the release bars (29 passed, worst data-pin transition 317.9 ps at SS), goals and record judged; own scripts 9 of 9; LEF byte-identical to release 1.2's
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -259,11 +282,11 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
-run 22's build, against which later runs are compared.
-``crossing_skew.rpt`` is the crossing-skew report of run 22's final
+run 24's build, against which later runs are compared.
+``crossing_skew.rpt`` is the crossing-skew report of run 24's final
 database, and ``spare_cells.txt`` the spare-cell list that ``make -C flow
 spare_cells`` wrote from it, which equals run 19's. ``layout.png`` is the
-final layout of run 22.
+final layout of run 24.
 
 .. image:: placed.png
 
@@ -276,6 +299,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 22's final database, drawn by ``make -C flow
+The layout picture is run 24's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit, the spare groups marked
 and the supply mesh left out.
