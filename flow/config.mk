@@ -122,6 +122,9 @@ export QSMP_MACRO_ADVANCE = 65
 export QSMP_FORWARD_BUFFER = BUFx4f_ASAP7_75t_L
 export QSMP_DELAY_CELL = BUFx2_ASAP7_75t_R
 export QSMP_CROSSING_TARGET = 25
+# A tree buffer's net over this slew at SS on the placement estimate is split
+# (cts_clocks.tcl), so that the routed tree keeps under the 54 ps target.
+export QSMP_TREE_SLEW_TARGET = 45
 export QSMP_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # ROUTING

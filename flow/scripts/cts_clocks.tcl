@@ -1,6 +1,14 @@
 source $::env(QSMP_SCRIPTS)/clock_arrivals.tcl
 set block [ord::get_db_block]
 
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -59,6 +67,164 @@ set root_net $trunk_net
 utl::info FLW 996 "[$trunk getName] drives [llength $loads] clock pins from [lmap value [$trunk getLocation] {ord::dbu_to_microns $value}]"
 estimate_parasitics -placement
 
+# TREE NET SPLIT
+# The tree builder leaves some nets of a tree buffer with loads on one side
+# of the driver or spread far from it. Run 24's two worst clk_core level-4
+# nets read 53.0 and 53.6 ps at SS on this estimate and 59.7 and 57.7 ps once
+# routed, where the driver's own output slew was 34.6 ps: the wire to the far
+# loads makes most of it, so a larger driver alone does not bring them under
+# the 54 ps target. A tree buffer's net whose estimated slew exceeds
+# QSMP_TREE_SLEW_TARGET at SS is split here, before the routes exist: its
+# loads are parted in two groups by location, and the group farther from the
+# driver moves to a copy of the driver at that group's centre, fed from the
+# driver's own input net. The copy has the driver's delay and load, so the
+# moved loads keep their arrival. The target stays below 54 ps by more than
+# the 6.7 ps by which this estimate fell short of the routed slew on those
+# nets.
+proc tree_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nets_slew {nets} {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach net $nets {
+    set worst [expr {max($worst, [tree_net_slew $net])}]
+  }
+  return $worst
+}
+
+proc split_tree_net {block driver net index} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [pin_location $iterm]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  # Seeds: the load farthest from the driver and the load farthest from it.
+  set origin [pin_location [$driver getFirstOutput]]
+  set far [lindex [lsort -integer -decreasing -index 0 [lmap load $loads {list [manhattan $origin [lindex $load 1]] [lindex $load 1]}]] 0 1]
+  set near [lindex [lsort -integer -decreasing -index 0 [lmap load $loads {list [manhattan $far [lindex $load 1]] [lindex $load 1]}]] 0 1]
+  set centres [list $near $far]
+  for {set step 0} {$step < 20} {incr step} {
+    set groups {{} {}}
+    foreach load $loads {
+      set side [expr {[manhattan [lindex $load 1] [lindex $centres 1]] < [manhattan [lindex $load 1] [lindex $centres 0]]}]
+      lset groups $side [concat [lindex $groups $side] [list $load]]
+    }
+    if {[lindex $groups 0] == {} || [lindex $groups 1] == {}} {
+      return 0
+    }
+    set centres [lmap group $groups {
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1 0]
+        incr y [lindex $load 1 1]
+      }
+      list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    }]
+  }
+  set moved [expr {[manhattan $origin [lindex $centres 1]] > [manhattan $origin [lindex $centres 0]]}]
+  set input [input_net $driver]
+  set before [nets_slew [list $input $net]]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$index"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach load [lindex $groups $moved] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  # The copy goes where the worst slew of the three nets is lowest, on the
+  # line from the driver to the moved group's centre: at the centre its
+  # input wire can load the driver's own input net more than it relieves
+  # the split net.
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [lindex $centres $moved] centre_x centre_y
+  set best ""
+  foreach fraction {1.0 0.75 0.5 0.25 0.0} {
+    set x [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}]
+    set y [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set worst [nets_slew [list $input $net $copy_net]]
+    if {$best == "" || $worst < $best} {
+      set best $worst
+      set best_location [list $x $y]
+    }
+  }
+  if {$best >= $before} {
+    foreach load [lindex $groups $moved] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    estimate_parasitics -placement
+    utl::info FLW 957 [format "%s: no split does better than %.1f ps, left as it is" [$net getName] $before]
+    return 0
+  }
+  $copy setLocation {*}$best_location
+  utl::info FLW 997 [format "%s: %d of %d loads moved to %s at (%.1f, %.1f), %.1f ps to %.1f ps" [$net getName] \
+    [llength [lindex $groups $moved]] [llength $loads] [$copy getName] \
+    {*}[lmap value $best_location {ord::dbu_to_microns $value}] $before $best]
+  return 1
+}
+
+set tree_target $::env(QSMP_TREE_SLEW_TARGET)
+set split_index 0
+set kept {}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    set slew [tree_net_slew $net]
+    if {$slew > $tree_target} {
+      lappend over [list $inst $net $slew]
+    }
+  }
+  utl::info FLW 998 [format "Split round %d: %d tree nets over %.1f ps at SS" $round [llength $over] $tree_target]
+  if {$over == {}} break
+  set split 0
+  foreach entry $over {
+    lassign $entry inst net slew
+    if {[dict exists $kept [$net getName]]} continue
+    utl::info FLW 999 [format "%s reads %.1f ps" [$net getName] $slew]
+    if {[split_tree_net $block $inst $net [incr split_index]]} {
+      incr split
+    } else {
+      dict set kept [$net getName] 1
+    }
+  }
+  if {!$split} break
+}
+estimate_parasitics -placement
+
 # RING CLOCK MUX
 # In shift mode the ring registers take clk_core through the mux and the
 # ring tree, which is much shallower than the clk_core tree. With scan_mode
@@ -112,13 +278,6 @@ estimate_parasitics -placement
 # upper nets of the trees, by 200 ps in clk_div4. The read data follow the
 # clock by 150 ps or more, so the registers that the macros feed keep their
 # hold.
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
 
 set advance $::env(QSMP_MACRO_ADVANCE)
 set sinks [domain_sinks]
