@@ -123,8 +123,11 @@ export QSMP_FORWARD_BUFFER = BUFx4f_ASAP7_75t_L
 export QSMP_DELAY_CELL = BUFx2_ASAP7_75t_R
 export QSMP_CROSSING_TARGET = 25
 # A tree buffer's net over this slew at SS on the placement estimate is split
-# (cts_clocks.tcl), so that the routed tree keeps under the 54 ps target.
-export QSMP_TREE_SLEW_TARGET = 45
+# (cts_clocks.tcl). The estimate fell up to 6.7 ps short of the routed slew,
+# and each split moves the arrivals of its loads by a few ps. With 40 ps,
+# run 27 kept every tree pin at 52.5 ps or less at SS against the 54 ps
+# target, with the setup and hold targets met (runs/26_tree_split.rst).
+export QSMP_TREE_SLEW_TARGET = 40
 export QSMP_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # ROUTING

@@ -76,11 +76,12 @@ estimate_parasitics -placement
 # the 54 ps target. A tree buffer's net whose estimated slew exceeds
 # QSMP_TREE_SLEW_TARGET at SS is split here, before the routes exist: its
 # loads are parted in two groups by location, and the group farther from the
-# driver moves to a copy of the driver at that group's centre, fed from the
-# driver's own input net. The copy has the driver's delay and load, so the
-# moved loads keep their arrival. The target stays below 54 ps by more than
-# the 6.7 ps by which this estimate fell short of the routed slew on those
-# nets.
+# driver moves to a copy of the driver, fed from the driver's own input net.
+# The copy stands on the line from the driver to that group's centre, where
+# the worst slew of the driver's input net and the two split nets is lowest;
+# a split that does not lower it is undone. Both groups then see less wire
+# and load, so their arrivals come a few ps earlier; the setup repair and the
+# crossing trim below read the split tree.
 proc tree_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
