@@ -8,22 +8,32 @@ contains eight fakeram7_64x21 coefficient tables and eight
 fakeregfile_128x64 histogram banks. Signals are routed on M2 to M7, and M8
 and M9 carry only the supply mesh, which is also the block's supply pins.
 
-These notes describe the block as run 24 laid it out ("Runs 23 and 24: max
-transition repair on the routed database" in runs/), and the committed views
-and the figures below are that run's. Run 24 is signed off.
-``signoff run --release`` on its build, with the committed views and record,
-ends in SIGNOFF PASS with 29 checks passed, and the project's own scripts
-pass 9 of 9. The last signed-off release before it is 1.2 (run 20), whose
-notes stand in its commit. Release 1.1 is run 17 and release 1.0 run 12.
+These notes describe the block as run 27 laid it out ("Runs 26 to 28:
+splitting clock tree nets" in runs/), and the committed views and the figures
+below are that run's. It is signed off by run 28, ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of the commit that carries
+run 27's views and record, which rebuilt the same layout and views, ended in
+SIGNOFF PASS with 29 checks passed, and passed the project's own scripts 9
+of 9. The last
+signed-off release before it is 1.2 (run 20), whose notes stand in its
+commit. Release 1.1 is run 17 and release 1.0 run 12.
 
-Run 24 has the RTL, the pins and the placement of run 22, an earlier layout
-that failed sign-off on the transition at loads of scan_en's port buffer.
-Its route stage ends with a max transition repair on the routed database
-(``make -C flow route_slew``), which splits that buffer's net (net742) with
-one more BUFx12 RVT buffer, eco_slew_0, driving 16 of its 31 loads. The worst
-data-pin transition is 317.9 ps at SS against the limit of 320 ps.
+The flow of run 27 differs from that of run 24, the signed-off layout that
+it replaces, only in the clock tree stage. That stage now splits the net of every clock tree buffer
+whose estimated slew at SS exceeds 40 ps, and moves the far loads to a copy of
+the driver (section "TREE NET SPLIT" of ``flow/scripts/cts_clocks.tcl``). In
+run 27 it split 13 nets, and the project's check_clock_slew reads a clock-path
+transition of 52.5 ps at SS.
 
-The RTL of run 24 mends two faults that releases 1.0 to 1.2 share. The
+Runs 24 and 27 have the RTL, the pins and the placement of run 22, an
+earlier layout that failed sign-off on the transition at loads of scan_en's
+port buffer. Their route stage ends with a max transition repair on the
+routed database (``make -C flow route_slew``), which splits that buffer's net
+(net742) with one more BUFx12 RVT buffer, eco_slew_0, driving 16 of its 31
+loads. In run 27 the worst data-pin transition is 306.1 ps at SS against the
+limit of 320 ps.
+
+The RTL of run 27 mends two faults that releases 1.0 to 1.2 share. The
 tracking loop's integrator truncated its increment, so it could drift down
 and walk theta back to -h, where the loop locks up for good. The increment
 is now rounded to nearest (QSMP pulse sampler specification, section "Loop
@@ -37,21 +47,21 @@ The ports, the outline and the constraints are those of release 1.2, and
 every signal pin is placed where release 1.2 has it. The committed LEF is
 byte-identical to release 1.2's. The placement, the clock trees and the hold
 repair were built again for the new netlist. The mean clock arrivals at the
-block's registers are 3.2 to 7.4 ps earlier at SS and 1.9 to 3.3 ps earlier
-at FF (clk_core 3.2 and 2.3 ps), and the ADC's clock must be balanced to the
+block's registers are 4.6 to 6.9 ps earlier at SS and 2.2 to 3.9 ps earlier
+at FF (clk_core 5.6 and 3.9 ps), and the ADC's clock must be balanced to the
 new figure (section "Clocks").
 
 The timing models keep release 1.2's form, an early and a late library for
 each mode and corner with sign-off's derates (section "Views"), but every
 figure moved with the layout, so a chip timed against release 1.2 must be
-timed again. Against release 1.2's pairs of func mode, the setup figures at
-the inputs moved by -99.0 to +42.7 ps at SS and -35.7 to +16.7 ps at FF, the
-most at ring_in_valid. The hold figures moved by -33.6 to +31.5 ps at SS and
--11.9 to +14.7 ps at FF, to at most 114.7 ps at SS (scan_in[6]) and 84.5 ps
-at FF (adc_data[34]), still below the mean clock arrival. The late
-clock-to-output moved by -24.0 to +20.7 ps at SS and -13.3 to +14.2 ps at FF,
-port wire included, and the early one by -20.5 to +17.6 ps at SS and -11.8
-to +12.8 ps at FF.
+timed again. Against release 1.2's pairs of func mode, the setup figures of
+run 27 at the inputs moved by -86.6 to +45.6 ps at SS and -31.2 to +17.8 ps
+at FF, the most at ring_in_valid. The hold figures moved by -36.2 to +32.6 ps
+at SS and -13.0 to +15.6 ps at FF, to at most 130.3 ps at SS and 88.8 ps at
+FF (both at scan_in[6]), still below the mean clock arrival. The late
+clock-to-output moved by -25.9 to +23.7 ps at SS and -19.4 to +12.3 ps at FF,
+port wire included, and the early one by -23.2 to +20.3 ps at SS and -17.6
+to +10.6 ps at FF.
 
 .. image:: ../runs/layout.png
    :width: 600
@@ -90,7 +100,7 @@ clk_ring.
 Port delays are counted from each clock's mean arrival at the block's own
 registers, not from the clock pin. For the ADC this means that the ADC's
 launching clock must be balanced to clk_core as it arrives inside the block.
-In run 24 that arrival is, from the clk_core pin:
+In run 27 that arrival is, from the clk_core pin:
 
 .. list-table::
    :header-rows: 1
@@ -100,25 +110,25 @@ In run 24 that arrival is, from the clk_core pin:
      - mean arrival FF (ps)
      - latest register SS (ps)
    * - clk_core
-     - 215.4
-     - 132.3
-     - 250.3
+     - 213.0
+     - 130.7
+     - 254.2
    * - clk_div2
-     - 231.5
+     - 231.6
      - 137.4
-     - 262.8
+     - 258.5
    * - clk_div4
-     - 232.5
-     - 134.9
-     - 262.4
+     - 231.5
+     - 134.6
+     - 265.0
    * - clk_ring (from its own pin)
-     - 136.6
-     - 76.5
-     - 152.8
+     - 137.1
+     - 76.9
+     - 153.6
 
 In func mode the port registers of clk_core, clk_div2 and clk_div4 lie
-within 10.8 ps of that mean at every corner, and those of clk_ring within
-6.0 ps.
+within 23.0 ps of that mean at every corner, and those of clk_ring within
+5.8 ps.
 
 Forwarded clock and the east port
 ---------------------------------
@@ -137,10 +147,10 @@ on clk_east and the data keeping their relative delay across the channel, so
 clk_east must be routed with east_* as one matched bundle.
 
 clk_east is balanced at its pin to the mean clk_div2 arrival at the 82 east
-registers, +6.6 ps at SS and +0.5 ps at FF. Its latency from the clk_core
-pin is 241.3 ps at SS and 140.5 ps at FF. In func mode every output meets
-setup with at least +300.7 ps at SS (+728.5 ps on the east outputs) and hold
-with at least +34.7 ps at FF.
+registers, +2.1 ps at SS and -1.0 ps at FF in run 27. Its latency from the
+clk_core pin is 236.7 ps at SS and 139.2 ps at FF. In func mode every output
+meets setup with at least +308.4 ps at SS (+726.5 ps on the east outputs) and
+hold with at least +37.8 ps at FF.
 
 The phase of clk_div2 against clk_core is arbitrary after power-up, so the
 receiver takes it from clk_east and never from clk_core.
@@ -238,7 +248,7 @@ at most. With scan_mode high both divider gates pass every clk_core edge and
 the ring node runs on clk_core, so clk_ring is not needed and clk_east follows
 clk_core. The shift constraints give the tester 40% of the 10 ns period at
 each end (4.0 ns input and output delay on every port). The shift simulation
-of run 24's netlist holds both resets high and finds no wrong sample in any
+of run 27's netlist holds both resets high and finds no wrong sample in any
 chain.
 
 The divider flops, both reset synchronizers and the first stage of each of
@@ -403,8 +413,8 @@ straps at a 5.4 um pitch, and M7 landing straps under the M9 straps. Each
 macro has its own M5 straps at a 1.35 um pitch across its M4 supply bars.
 
 The static IR drop was computed with every M9 pin shape of each rail as an
-ideal source, because no bump positions are known. The drop is 1.74%
-(12.2 mV) on VDD and 1.88% (13.2 mV) on VSS, both at the table
+ideal source, because no bump positions are known. In run 27 the drop is
+1.74% (12.2 mV) on VDD and 1.88% (13.2 mV) on VSS, both at the table
 lanes[2].u_lane/tables[1], against the specification's 2.5% (17.5 mV at
 0.7 V). The drop of the chip's grid up to these straps adds to those figures,
 and 5.3 mV (VDD) and 4.3 mV (VSS) of the limit are left. The chip must
@@ -525,7 +535,7 @@ The latency from the ADC word that holds a block's last pulse to that block's
 first east word is exactly 10 clk_div2 cycles from the first clk_div2 edge
 after the sampling edge, which is 21 or 22 clk_core cycles. It is the same
 for every delivered block, at every pulse rate and after every reset. In run
-24's sign-off, each of the 2,099 blocks delivered by the testbench takes 21
+27's sign-off, each of the 2,099 blocks delivered by the testbench takes 21
 or 22 core cycles.
 
 The host tags the output by pulse index and never by arrival time. Delivered
@@ -545,18 +555,18 @@ The figures that rest on them are estimates.
    :header-rows: 1
 
    * - figure
-     - run 24
+     - run 27
      - rests on
    * - power
-     - 70.7 mW at TT on the workload run, 62.3 mW of it in the macros
+     - 70.8 mW at TT on the workload run, 62.3 mW of it in the macros
      - the macros' typical Liberty (34.3 mW) plus the assumed 1.5 mW a table
        and 2.0 mW a bank (28.0 mW)
    * - static IR drop
      - 1.74% VDD, 1.88% VSS
      - the same macro power, and ideal sources on every M9 strap
    * - timing of paths through the macros
-     - within the block's worst slacks, setup +131.4 ps (SS) and hold
-       +21.8 ps (FF) in func
+     - within the block's worst slacks, setup +132.3 ps (SS) and hold
+       +21.6 ps (FF) in func
      - the typical view at every corner, derated by 10%
    * - LVS
      - pass
@@ -662,8 +672,8 @@ timing checks sets ``-cell_check`` to 1.0 on the cell in the same way.
 We ran these commands in both tools on a small top with a flop driving
 adc_data[0] and a flop capturing east_data[0], with a global 5% derate. The
 run used run 22's func SS and FF pairs, which have the pins and the form of
-run 24's, and was not repeated on run 24's pairs, so the figures below are
-run 22's. OpenSTA and OpenROAD gave the same figures. The
+run 27's. It was not repeated on the pairs of run 24 or run 27, so the
+figures below are run 22's. OpenSTA and OpenROAD gave the same figures. The
 setup check at the capturing flop read the late library's clock-to-output
 (333.5 ps at SS, 191.9 ps at FF) and the hold check the early library's
 (286.1 ps at SS, 166.7 ps at FF), each equal to its table at the net's load,
@@ -717,7 +727,7 @@ under a top whose outputs carry the constraints' loads. The setup, hold and
 arrival figures that OpenSTA reports there are held to flat timing in the
 same way.
 
-On run 24's database every figure of both libraries of every pair, and
+On run 27's database every figure of both libraries of every pair, and
 every figure that OpenSTA reads from the pairs, matches flat timing to within
 0.001 ps, for setup, hold, early and late clock-to-output and the clock tree
 arcs alike. The figures agree this closely because the models are fitted to
@@ -734,7 +744,7 @@ to catch a table moved to the wrong figure, side or load.
    * - qsmp_func_ss
      - 444
      - 0.0001
-     - 0.0000
+     - 0.0001
    * - qsmp_func_tt
      - 444
      - 0.0001
@@ -746,11 +756,11 @@ to catch a table moved to the wrong figure, side or load.
    * - qsmp_shift_ss
      - 440
      - 0.0004
-     - 0.0000
+     - 0.0004
    * - qsmp_shift_ff
      - 440
-     - 0.0004
-     - 0.0000
+     - 0.0009
+     - 0.0009
 
 Integration should note these limits of the models:
 
@@ -769,7 +779,7 @@ Integration should note these limits of the models:
   high.
 
 The flat session lists every driver without parasitics, and the check fails
-if one of them drives a load. In run 24 none of them does. In release 1.0
+if one of them drives a load. In run 27 none of them does. In release 1.0
 the 480 such drivers were the outputs of the clock tree's dummy loads, which the
 tree no longer has.
 

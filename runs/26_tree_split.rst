@@ -121,8 +121,20 @@ ps, and every flow figure met its target.
 Run 28 and sign-off
 -------------------
 
-Run 28 was started from a clean clone of commit 120d43c with an empty HOME.
-Its result is given in the run table and the README.
+Run 28, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean
+clone of commit 120d43c with an empty HOME, took 1 h 46 min. Every flow
+result from ``4_cts.odb`` to ``6_final.odb`` and ``6_final.v`` has the MD5
+checksum of run 27's, and the project's own scripts gave the same figures.
+
+.. code-block:: none
+
+   PASS  rebuilt      11 of 11 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS qsmp: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   9 passed, 0 failed
+
+Lock is not applicable in a clone, which has no locked copy beside it;
+``signoff lock`` in the project folder passes.
 
 What failed or was not checked
 ------------------------------

@@ -17,7 +17,9 @@ with ``make -C flow route_eco``, which swaps cells of any path still under
 fixed after pin placement, ahead of global placement. From run 24 on, ``route`` runs
 ``make -C flow route_slew`` between the detailed route and ``route_eco``:
 it splits each data net whose routed transition at SS is over its Liberty
-limit, and routes the changed nets again.
+limit, and routes the changed nets again. From run 26 on, ``cts`` splits
+each clock tree buffer's net whose estimated transition at SS is over
+``QSMP_TREE_SLEW_TARGET`` (40 ps from run 27 on).
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +274,36 @@ limit, and routes the changed nets again.
      - 0
      - 6,487.8 (50,727 cells, 396 of them spare)
      - SIGNOFF PASS under the release bars (29 passed, worst data-pin transition 317.9 ps at SS), goals and record judged; own scripts 9 of 9; LEF byte-identical to release 1.2's
+   * - `26 <26_tree_split.rst>`_
+     - 4
+     - ``make layout`` from a clean checkout of commit d434dc4 (clock tree nets split at 45 ps)
+     - +122.4
+     - 0
+     - +19.3 (FF)
+     - 0
+     - 0
+     - not read (50,777 cells, 396 of them spare)
+     - clock-path transition 52.5 ps at SS, but func setup under release 1.2's +130 ps and func hold at FF under the flow's 20 ps; no sign-off run
+   * - `27 <26_tree_split.rst>`_
+     - 4
+     - the same with ``QSMP_TREE_SLEW_TARGET=40``; views and record committed
+     - +132.3
+     - 0
+     - +21.6 (FF)
+     - 0
+     - 0
+     - 6,491.6 (50,776 cells, 396 of them spare)
+     - clock-path transition 52.5 ps at SS, every flow figure within its target
+   * - `28 <26_tree_split.rst>`_
+     - 4
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 120d43c
+     - +132.3
+     - 0
+     - +21.6 (FF)
+     - 0
+     - 0
+     - 6,491.6 (50,776 cells, 396 of them spare)
+     - SIGNOFF PASS under the release bars (29 passed, rebuilt and record passing); own scripts 9 of 9; results equal to run 27's; LEF byte-identical to release 1.2's
 
 Up to run 04, setup is read at the slow corner and hold at the fast corner,
 with ideal clocks, and the overflow is the global placer's final density
@@ -282,11 +314,10 @@ functional mode and hold at the worst mode and corner, and DRC is the
 router's checker.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
-run 24's build, against which later runs are compared.
-``crossing_skew.rpt`` is the crossing-skew report of run 24's final
-database, and ``spare_cells.txt`` the spare-cell list that ``make -C flow
-spare_cells`` wrote from it, which equals run 19's. ``layout.png`` is the
-final layout of run 24.
+run 27's build, against which later runs are compared.
+``crossing_skew.rpt`` is the crossing-skew report of run 27's final
+database, and ``spare_cells.txt`` the spare-cell list, which equals run 19's
+and run 27's. ``layout.png`` is the final layout of run 27.
 
 .. image:: placed.png
 
@@ -299,6 +330,6 @@ The routed picture is the GDS of run 09.
 
 .. image:: layout.png
 
-The layout picture is run 24's final database, drawn by ``make -C flow
+The layout picture is run 27's final database, drawn by ``make -C flow
 layout_picture`` with the cells coloured by unit, the spare groups marked
 and the supply mesh left out.

@@ -12,23 +12,24 @@ coefficient tables and eight fakeregfile_128x64 histogram banks.
 
 <img src="runs/layout.png" width="600" alt="final layout coloured by unit">
 
-The picture is the final layout of run 24, drawn by `make -C flow
+The picture is the final layout of run 27, drawn by `make -C flow
 layout_picture` with the standard cells coloured by unit, the 44 spare-cell
 groups in magenta, the macros white, the pins marked by side and the supply
 mesh left out.
 
-**The state of this branch is signed off (run 24).** It mends two faults
+**The state of this branch is signed off (run 28).** It mends two faults
 of releases 1.0 to 1.2: the tracking loop could lock up for good at theta =
 -h, and the east outputs kept sending for two clk_div2 edges into a core
-reset (commit e56424e; section "After release 1.2"). Run 24 built the
-layout with `make layout NUM_CORES=8` from a clean clone of commit bf8e5fe,
-with every signal pin where release 1.2 has it, so the LEF is unchanged.
-Its views and `runs/signoff.csv` are committed (commits 817472c and
-d7a60b7), and `signoff run signoff/qsmp.toml --release` on that build,
-with the files of commit d7a60b7 in place, ended in `SIGNOFF PASS qsmp: 29
-passed`; `scripts/own_signoff.sh` passed 9 of 9. The table below gives run
-24's figures. A single `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of the final commit was not run.
+reset (commit e56424e; section "After release 1.2"). Its clock tree stage
+splits tree nets that would exceed release 1.2's clock-path transition of
+54 ps at SS. Run 27 built the layout with `make layout NUM_CORES=8` from a
+clean clone, with every signal pin where release 1.2 has it, so the LEF is
+unchanged, and its views and `runs/signoff.csv` are committed (commits
+cceb809 and 120d43c). Run 28, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release` from a clean clone of commit 120d43c with an empty
+HOME, ended in `SIGNOFF PASS qsmp: 29 passed` with rebuilt and record
+passing, and `scripts/own_signoff.sh` passed 9 of 9. The table below gives
+run 28's figures.
 
 Release 1.1 (run 17, commit dd83243) and release 1.0 (run 12, commit
 ad9d801) were signed off in the same way, each rebuilt from a clean checkout
@@ -39,7 +40,7 @@ outline (184.68 by 92.34 um) is a goal of the locked limits.
 
 Power and IR drop are estimates: they rest on the macros' abstract,
 typical-only models, to which sign-off adds the locked per-macro figures
-(the run 10 record gives the breakdown). Figures are run 24's; each
+(the run 10 record gives the breakdown). Figures are run 28's; each
 release has its own section.
 
 | target | specification | measured | source | state |
@@ -52,27 +53,27 @@ release has its own section.
 | equivalence | final netlist equals RTL | all outputs, registers and macro inputs | signoff equiv, rtl | met |
 | fixed latency | at most 24 core cycles, identical | K = 10 clk_div2 cycles, 21 or 22 core cycles, from the bench's block lines | own check_latency | met |
 | tracking loop | at most 14 core cycles | 12 | own check_latency | met |
-| setup, 1.0 GHz, SS with OCV | no violation; release 1.2: func at least +130 ps, shift at least +700 ps | +131.4 ps (func), +716.5 ps (shift) | signoff slack | met |
-| hold, every mode and corner | no violation; the flow keeps 20 ps | func +45.3 / +33.9 / +21.8, shift +45.3 / +33.9 / +21.3 ps (SS / TT / FF) in the flow's report | signoff slack, flow hold_report | met |
-| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.2: at most 51,000 besides the spares | 50,331 plus 396 spare cells and 16 macros (release 1.2: 50,313) | signoff placement, goals | met |
+| setup, 1.0 GHz, SS with OCV | no violation; release 1.2: func at least +130 ps, shift at least +700 ps | +132.3 ps (func), +716.9 ps (shift) | signoff slack | met |
+| hold, every mode and corner | no violation; the flow keeps 20 ps | func +43.0 / +32.0 / +21.6, shift +43.0 / +32.0 / +21.6 ps (SS / TT / FF) in the flow's report | signoff slack, flow hold_report | met |
+| placed cells | about 50,000, judged on the placed count (the locked `cells = 100000` is only a ceiling on synthesized size); release 1.2: at most 51,000 besides the spares | 50,380 plus 396 spare cells and 16 macros (release 1.2: 50,313) | signoff placement, goals | met |
 | spare cells | release 1.2: at most 1.2% of placed cells, every placed cell within 20 um of a group | 396 in 44 groups (0.78%), the same list as release 1.2's | signoff goals, `make -C flow spare_cells` | met |
-| cell area | release 1.2: below release 1.0's 6,836.65 um2 | 6,487.8 um2, 46.2 um2 of it spare | signoff placement, goals | met |
+| cell area | release 1.2: below release 1.0's 6,836.65 um2 | 6,491.6 um2, 46.2 um2 of it spare | signoff placement, goals | met |
 | outline | 184.68 x 92.34 um (17,053 um2), locked goal | 17,053.4 um2 | signoff goals | met |
 | starting utilization | 53% | 53.0% from synthesis, 54.4% placed | own check_floorplan | met |
 | SLVT share | at most 25% | 0.00% (no SLVT cell) | own check_slvt | met |
-| insertion delay | 350 ps clk_core, 420 ps divided | 250.3 / 262.8 / 262.4 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
-| skew in each domain | 80 ps | 48.0 / 24.0 / 37.3 / 13.5 ps (with clk_ring, SS) | own check_clock_tree | met |
-| crossing skew | 80 ps (trim target 40 ps) | 26.5 ps worst | own check_crossing_skew | met |
-| clock-path transition | 60 ps at every corner and mode (SDC); release 1.2: at most 54 ps at SS | 59.7 ps worst (SS), 54.8 (TT), 53.7 (FF), every tree pin in both modes | own check_clock_slew | SDC limit met; release 1.2 target not met |
-| port register skew | signoff's bars | 20.2 ps worst (shift, SS, bar 500 ps) | signoff clocks | met |
+| insertion delay | 350 ps clk_core, 420 ps divided | 254.2 / 258.5 / 265.0 ps (clk_core / clk_div2 / clk_div4, SS) | own check_clock_tree | met |
+| skew in each domain | 80 ps | 45.1 / 19.4 / 38.2 / 13.3 ps (with clk_ring, SS) | own check_clock_tree | met |
+| crossing skew | 80 ps (trim target 40 ps) | 28.5 ps worst | own check_crossing_skew | met |
+| clock-path transition | 60 ps at every corner and mode (SDC); release 1.2: at most 54 ps at SS | 52.5 ps worst (SS), 38.3 (TT), 36.5 (FF), every tree pin in both modes | own check_clock_slew | met |
+| port register skew | signoff's bars | 23.0 ps worst (func, SS, clk_core, bar 50 ps) | signoff clocks | met |
 | scan chains | eight, balanced, shift through every chain | 8 chains of 546 or 547, 0 wrong samples | own check_scan_shift | met |
 | reset, four-state | no control output unknown | none in 8,000 cycles from all X | own check_reset_x | met |
 | static IR drop | 2.5% per rail | 1.74% VDD, 1.88% VSS | signoff ir | met (estimate) |
-| routing | M1 to M7, no violation | 0 violations, 233,589 um | signoff routing | met |
-| transition, capacitance, fanout | Liberty and SDC limits | worst data pin 317.9 ps at SS, 290.5 at TT, 295.2 at FF against 320 ps, after `route_slew` split scan_en's net | signoff electrical | met |
+| routing | M1 to M7, no violation | 0 violations, 233,695 um | signoff routing | met |
+| transition, capacitance, fanout | Liberty and SDC limits | worst data pin 306.1 ps at SS, 270.5 at TT, 275.5 at FF against 320 ps, after `route_slew` split scan_en's net | signoff electrical | met |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | signoff drc, lvs | met |
 | hand-off views | read back; release 1.2: early and late models with sign-off's derates, within 5 ps of flat timing and never optimistic by more than 1 ps | worst difference 0.00 ps to two decimals, none optimistic, in every library and in the chip's reading of each pair; LEF byte-identical to release 1.2's; LEF, Liberty, netlist and SPEF read back | make views | met |
-| power | estimate; release 1.2: below release 1.0's 71.894 mW | 70.7 mW at TT, 62.3 mW of it in the macros and 8.39 mW in the standard cells (release 1.2: 70.9, 8.53) | signoff power, goals | met (estimate) |
+| power | estimate; release 1.2: below release 1.0's 71.894 mW | 70.8 mW at TT, 62.3 mW of it in the macros and 8.44 mW in the standard cells (release 1.2: 70.9, 8.53) | signoff power, goals | met (estimate) |
 
 ## Release 1.0
 
@@ -323,16 +324,17 @@ What stays open or estimated in release 1.2:
 
 ## After release 1.2
 
-The mended RTL is signed off by run 24: `make layout NUM_CORES=8` from a
-clean clone of commit bf8e5fe, its views and `runs/signoff.csv` committed,
-then `signoff run --release` on that build with the files of commit
-d7a60b7 (whose RTL, constraints and flow equal bf8e5fe's), which ended in
-`SIGNOFF PASS qsmp: 29 passed` with rebuilt and record passing, and
-`scripts/own_signoff.sh` passed 9 of 9. Run 22, the same RTL and flow
-without the max-transition stage, failed sign-off's electrical check on
-scan_en's net ([runs/21_rtl_change.rst](runs/21_rtl_change.rst),
+The mended RTL is signed off by run 28: `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release` from a clean clone of commit 120d43c, which carries
+the views and `runs/signoff.csv` of run 27, ended in `SIGNOFF PASS qsmp: 29
+passed` with rebuilt and record passing, and `scripts/own_signoff.sh` passed
+9 of 9. Run 24, the same RTL without the clock tree split, was signed off
+too but missed release 1.2's clock-path transition (59.7 ps at SS). Run 22
+failed sign-off's electrical check on scan_en's net
+([runs/21_rtl_change.rst](runs/21_rtl_change.rst),
 [runs/22_layout.rst](runs/22_layout.rst),
-[runs/23_route_slew.rst](runs/23_route_slew.rst)).
+[runs/23_route_slew.rst](runs/23_route_slew.rst),
+[runs/26_tree_split.rst](runs/26_tree_split.rst)).
 
 What changed against release 1.2, and why:
 
@@ -375,33 +377,44 @@ What changed against release 1.2, and why:
   ps. Its first detailed route stops with DRT-1231 on a scan flop's SE pin
   whose net it did not touch; the make target then routes that pin's net
   afresh and runs the step again, which closed in the second attempt.
+- The clock tree stage splits each clock tree buffer's net whose estimated
+  transition at SS exceeds 40 ps (`QSMP_TREE_SLEW_TARGET`), by moving its
+  far loads to a copy of the driver (`flow/scripts/cts_clocks.tcl`). In
+  run 24 two clk_core level-4 nets reached 59.7 and 57.7 ps once routed,
+  most of it on the wire to their far leaf buffers. Run 27 split 13 nets,
+  and the worst tree pin is now 52.5 ps at SS. Run 23's resizing of those
+  drivers after the detailed route made their new routes worse and is not
+  in the flow; it runs at commit 18d355f.
 
-| figure | release 1.2 (run 20) | run 22 | run 24 |
+| figure | release 1.2 (run 20) | run 24 | run 28 |
 |---|---|---|---|
-| placed cells besides spares / spares | 50,313 / 396 | 50,330 / 396 | 50,331 / 396 |
-| hold cells / clock tree cells | 4,358 / 637 | 4,319 / 626 | 4,319 / 626 |
-| cell area | 6,484.5 um2 | 6,487.6 um2 | 6,487.8 um2 |
-| power at TT, estimate | 70.873 mW | 70.737 mW | 70.737 mW |
-| setup func / shift, SS | +132.0 / +708.2 ps | +131.3 / +717.3 ps | +131.4 / +716.5 ps |
-| hold SS / TT / FF (worst of both modes) | +37.0 / +30.1 / +21.1 ps | +44.9 / +33.9 / +21.5 ps | +45.3 / +33.9 / +21.3 ps |
-| clock-path transition, SS / TT / FF | 52.6 / 44.4 / 42.5 ps | 59.7 / 54.8 / 53.7 ps | 59.7 / 54.8 / 53.7 ps |
-| skew clk_core / clk_div2 / clk_div4 / clk_ring, SS | 42.5 / 20.6 / 42.8 / 40.4 ps | 48.0 / 24.4 / 37.2 / 13.4 ps | 48.0 / 24.0 / 37.3 / 13.5 ps |
-| crossing skew, worst | 18.1 ps | 26.6 ps | 26.5 ps |
-| worst data-pin transition, SS | within the limit | 349.3 ps against 320 ps (scan_en's net) | 317.9 ps against 320 ps |
+| placed cells besides spares / spares | 50,313 / 396 | 50,331 / 396 | 50,380 / 396 |
+| hold cells / clock tree cells | 4,358 / 637 | 4,319 / 626 | 4,353 / 641 |
+| cell area | 6,484.5 um2 | 6,487.8 um2 | 6,491.6 um2 |
+| power at TT, estimate | 70.873 mW | 70.737 mW | 70.782 mW |
+| setup func / shift, SS | +132.0 / +708.2 ps | +131.4 / +716.5 ps | +132.3 / +716.9 ps |
+| hold SS / TT / FF (worst of both modes) | +37.0 / +30.1 / +21.1 ps | +45.3 / +33.9 / +21.3 ps | +43.0 / +32.0 / +21.6 ps |
+| clock-path transition, SS / TT / FF | 52.6 / 44.4 / 42.5 ps | 59.7 / 54.8 / 53.7 ps | 52.5 / 38.3 / 36.5 ps |
+| skew clk_core / clk_div2 / clk_div4 / clk_ring, SS | 42.5 / 20.6 / 42.8 / 40.4 ps | 48.0 / 24.0 / 37.3 / 13.5 ps | 45.1 / 19.4 / 38.2 / 13.3 ps |
+| crossing skew, worst | 18.1 ps | 26.5 ps | 28.5 ps |
+| worst data-pin transition, SS | within the limit | 317.9 ps against 320 ps | 306.1 ps against 320 ps |
 
-What stays open after run 24:
+What stays open after run 28:
 
-- The clock-path transition reads 59.7 ps at SS (input of clkbuf_leaf_144
-  of clk_core, a leaf buffer far from its level-4 BUFx12), within the SDC's
-  60 ps but over release 1.2's 54 ps target. Larger drivers on the two
-  worst level-4 nets (run 23) brought their own transition down, but the
-  resized cells were legalized and their nets routed afresh on worse paths,
-  and the project's check then read 61.4 ps. A repair must keep those
-  routes or be made in the clock tree stage; none was run.
-- The worst data-pin transition leaves 2.1 ps of margin at SS (317.9 ps on
-  a scan-chain input, not on scan_en's net).
+- The clock-path transition keeps 1.5 ps to release 1.2's 54 ps at SS. The
+  worst pin (52.5 ps) is the output of the BUFx16f that clocks one
+  histogram bank, which the split leaves alone; the split nets stay under
+  40 ps.
+- Functional setup at SS is 2.3 ps above release 1.2's +130 ps. The split
+  moves the arrivals of the moved loads by a few ps, and run 26 (target 45
+  ps) lost 9 ps on one lane path that way.
+- The port registers of clk_core in func mode spread 23.0 ps around their
+  mean at SS (8.5 ps in run 24), within sign-off's 50 ps bar.
 - Why the detailed route of `route_slew` loses the access point of a scan
   flop's SE pin (DRT-1231) was not found; the retry routes that net afresh.
+- In run 27's `route_eco` one reading of worst setup at FF (-217.6 ps after
+  the func swaps) disagreed with `report_checks` in the same session and
+  with the final stage (+378.5 ps); its cause was not found.
 
 ## Closed and open
 
@@ -413,7 +426,7 @@ the bench cannot reach, the constraints of both modes with a clock-path
 transition limit, the flow from synthesis to GDS with its floorplan, spare
 cells, grid, scan, clock-tree, per-mode hold repair and report scripts, the
 whole sign-off with the project's own scripts (runs 11, 12, 14, 16, 17, 19,
-20 and 24), the hand-off views (`make views`, committed LEF and early and late
+20, 24 and 28), the hand-off views (`make views`, committed LEF and early and late
 Liberty under `views/`), the integration notes
 ([doc/integration.rst](doc/integration.rst)), releases 1.0 (run 12), 1.1
 (run 17) and 1.2 (run 20), with the accounting and classification of the
@@ -422,10 +435,12 @@ FF on scan_en's tree, the cause of release 1.1's shift-mode setup loss, and
 the formal proofs of the three surviving mutants, the mended tracking loop
 and east reset in the RTL with bench cases that fail on release 1.2's RTL,
 the pins fixed at release 1.2's positions, the corrected model headers, the
-interface document's ring and reset rules, and the max-transition repair on
-the routed database with run 24's sign-off. There is no pending row.
+interface document's ring and reset rules, the max-transition repair on
+the routed database, and release 1.2's clock-path transition restored by
+splitting clock tree nets in the clock tree stage, with run 28's
+clean-checkout sign-off. There is no pending row.
 The crossing-skew script (`scripts/check_crossing_skew.py`) is a hand-off
-item, and its report from run 24 is
+item, and its report from run 27 (equal in run 28) is
 [runs/crossing_skew.rpt](runs/crossing_skew.rpt); the spare-cell list is
 [runs/spare_cells.txt](runs/spare_cells.txt).
 
@@ -433,12 +448,9 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 Open and weak points:
 
-- The clock-path transition (59.7 ps at SS in run 24) misses release
-  1.2's 54 ps target, and the worst data pin leaves 2.1 ps of transition
-  margin (section "After release 1.2").
-- Run 24's sign-off was made in steps on one clean-clone build (layout,
-  views, record, then `signoff run --release` and the own scripts) rather
-  than by one `make signoff` from a clean checkout of the final commit.
+- The clock-path transition keeps 1.5 ps to the 54 ps target at SS, and
+  functional setup 2.3 ps to release 1.2's +130 ps (section "After release
+  1.2").
 - The core_reset run now uses proportional gain only, so an integrator
   that a core reset fails to clear is caught only by both_resets. The bench
   still exempts loop_step from the two-phase rule by name, although its
@@ -461,12 +473,11 @@ Open and weak points:
   of the timer itself.
 - No metal-only change has been routed with the spare cells; the spare
   check was shown working on planted uses in copies of a placed database.
-- Nearly every scan input still carries one hold cell (4,319 hold cells in
-  run 24; 3,973 of 4,358 were on scan inputs in run 19): clock-to-Q into the
+- Nearly every scan input still carries one hold cell (4,353 hold cells in
+  run 28; 3,973 of 4,358 were on scan inputs in run 19): clock-to-Q into the
   next flop's SI leaves a few ps short of the flow's 20 ps margin at FF.
-- The worst hold at FF is 21.3 ps, 1.3 ps above the flow's margin, and
-  functional setup at SS is 1.4 ps above release 1.2's +130 ps target
-  (run 24).
+- The worst hold at FF is 21.6 ps, 1.6 ps above the flow's margin (run
+  28).
 - The Booth and carry-save rows are written out twice, in qsmp_lane and
   qsmp_mf_ted. A shared module would serve both, but the RTL is frozen.
 
